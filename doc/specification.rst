@@ -1,0 +1,302 @@
+Specification of the point-cloud accelerator
+============================================
+
+The accelerator serves the perception path of a headset SoC. It takes a depth or lidar frame of up to
+2,048 points from system memory, selects its centroids by farthest point sampling once per frame,
+groups neighbors around each centroid by ball query for every layer, and encodes every group with a
+shared perceptron on four feature clusters. It also carries a neighbouring block's 256-bit stream from
+west to east. The algorithms follow the FusionArch paper (FusionArch: an accelerator for point-based
+point cloud networks, sections III.A to III.C): sampling once with leading slices per layer
+(Fusion-FPS), no compute for filling points (Fusion-Computation) and coalesced fetches of shared
+neighbors (Fusion-Aggregation).
+
+The block is built in ASAP7 at 1.125 GHz. The top, ``pca_top``, is always on (``VDD``). The four
+clusters are copies of one hardened partition, ``pca_cluster`` (``u_cluster0`` to ``u_cluster3``), on the
+switched rail ``VDDS``. What software and the SoC see at the ports is in the interface note.
+
+Frame flow
+----------
+
+1. Load. The AXI engine reads N points, two a beat, into four 256x128 coordinate memories.
+2. Sample. The distance array selects M0 (at most 512) centroids. Their indices go to the 256x32
+   centroid memory and to system memory.
+3. Group. For each layer, ball query finds up to K (at most 32) neighbors per centroid. Layer 0 searches
+   the N points. A later layer searches the leading centroids of the layer before it, whose coordinates
+   are first gathered into the four 256x64 minimum-distance memories (free after sampling). The neighbor
+   selector marks the filling slots. Lists go to system memory.
+4. Encode. The dispatcher reads a layer's lists and hands whole centroids to the clusters. Clusters fetch
+   feature vectors through the coalescing table, compute the real slots and write K vectors per centroid.
+5. Pool. Software reduces each centroid's K vectors by max pooling into the next layer's input.
+
+While the clusters encode frame f, the point engine loads and samples frame f+1. This overlap, with the
+AXI read and write channels both busy, is the peak-power case and the power workload.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Memories
+     - Function
+   * - Point engine
+     - ``pca_point_engine``
+     - 4 x 256x128, 4 x 256x64, 1 x 256x32
+     - load, sampling, grouping, centroid store, list write-back
+   * - Distance array
+     - ``pca_distance_array``
+     -
+     - two lanes, one point each a cycle: subtract, square, sum, running minimum, argmax, radius compare
+   * - Neighbor selector
+     - ``pca_neighbor_select``
+     -
+     - up to K indices in index order, two candidates a cycle, fill flags
+   * - Dispatcher
+     - ``pca_dispatch``
+     -
+     - encode job, list reads, whole centroids to clusters by credit
+   * - Coalescing table
+     - ``pca_coalesce``
+     -
+     - 16 entries, lookup and merge in one cycle, responses by cluster mask, weight broadcast
+   * - AXI engine
+     - ``pca_axi``
+     - write-back FIFOs in flops
+     - 128-bit AXI4 manager, four read sources, two write sources
+   * - Registers
+     - ``pca_apb_bridge``, ``pca_regs``
+     -
+     - APB3 slave on ``pclk``, four-phase bridge to ``clk``
+   * - Power sequencer
+     - ``pca_power_seq``
+     -
+     - regulator handshake, clamps, cluster clocks and reset, encode abort
+   * - Stream pipe
+     - ``pca_stream_pipe``
+     -
+     - three register stages on ``VDD``
+
+Memories, clock gates, synchronizers and clamps sit behind the wrappers ``sram_*``, ``clock_gate``,
+``sync_2ff``, ``reset_sync`` and ``isolation_clamp``. Every memory output is registered in its wrapper, so
+read data is used two cycles after the read.
+
+Sampling loop
+-------------
+
+Word w of the coordinate memories holds points 2w and 2w+1, in bank w mod 4 at address w / 4. Each
+cycle the two lanes take one word, so an iteration scans N/2 words. The minimum-distance memories use
+the same interleave, one 32-bit minimum per point. The read of word w and the write of its new minimum
+are a fixed number of cycles apart that is not a multiple of 4, so a read and a write never meet in one
+single-port bank. The first iteration ignores the stored minima, which are therefore never initialized.
+
+The iteration budget is N/2 + 14 cycles. The loop from the last distance of an iteration to the next
+centroid's coordinates at both lanes (argmax result, coordinate read, broadcast) takes at most 7 cycles.
+The rest of the budget covers the pipeline fill of the memory read, the subtract, the two-stage square
+and the sum.
+
+Ball query for a later layer scans the gathered set, one point a word, element r in bank r mod 4. The two
+lanes read elements 2w and 2w+1, which are always in different banks. A centroid's scan stops once K
+neighbors are found.
+
+Encode path
+-----------
+
+The encode job first loads the weights. Each weight beat goes to all four clusters, which takes two
+memory writes a beat, so the load takes 2 x C_in x C_out / 16 cycles (256 cycles at 32 x 64). The
+dispatcher then reads each centroid's list and sends its K slots, in slot order, to one cluster.
+Centroid c goes to cluster c mod 4, and the four clusters are served at the same time, each waiting only
+on its own credits. Keeping a centroid on one cluster lets that cluster copy slot
+0's output into the filling slots.
+
+Each real slot makes one feature request. The table merges requests of different clusters for the same
+index while no beat of the answer has gone out. All feature reads share one AXI ID, so answers return in
+the order of the reads and a small queue of entry numbers maps each beat to its entry. A beat goes to
+every cluster of the entry's mask in one cycle, with each cluster's own tag, once every one of them has
+a credit. The rules for hits on answering entries and for a cluster's repeated request were checked in
+Murphi models before the RTL (the formal folder's notes give the models, sizes and results).
+
+Feature cluster
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Role
+   * - Feature tiles
+     - 2 x 256x64
+     - ping-pong: fetch answers fill one while the other feeds the columns
+   * - Weight bank
+     - 256x64
+     - up to 2,048 INT8 weights, in groups of four output channels
+   * - Partial-sum buffer
+     - 128x64
+     - requantized outputs of the columns until write-back, and each centroid's slot 0 vector until its
+       filling slots are written
+
+The cluster has ``COLUMNS`` MAC columns of four INT8 MACs (6 columns, 24 MACs a cycle, 96 over the four
+clusters). Columns work in lockstep batches. A batch takes the next ``COLUMNS`` real slots from the
+cluster's queue, across centroid boundaries, so short lists do not idle columns. Column j holds its slot's
+C_in feature bytes in a register. For each group of four output channels and each input i, the four
+weights W[4g..4g+3][i] are broadcast to all columns, and each column's four MACs accumulate W x x[i] into
+24-bit sums. One weight word holds two inputs of a group, so the bank is read every other cycle. At the
+end of a group the four sums of every column are requantized and written to the partial-sum buffer as
+bytes.
+
+The accumulators stay in the columns for a whole group, so no partial sum is ever spilled. The 128x64
+memory that the requirements call the partial-sum buffer therefore holds requantized outputs (16 vectors
+of 64 bytes) between the columns and the write-back port. A batch of six vectors, the previous batch
+waiting for write-back, and one slot 0 copy need 13 of its 16 places.
+
+Write-back follows the order in which slots arrived. A real slot's vector goes out once its batch is
+done. A filling slot is written from slot 0's vector, which stays in the buffer until the centroid's last
+filling slot has gone out.
+
+Cluster boundary
+----------------
+
+Every cluster output leaves a flop and every input is registered before logic. In the top, every cluster
+output passes one clamp-low AND gate on ``VDD`` (``isolation_clamp``) and then a register. Because both
+ends are registered, every channel uses credits: the sender holds the count of free places in the
+receiver's buffer, and the receiver returns one credit a cycle as it frees a place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Direction
+     - Payload
+     - Buffer (credits)
+   * - ``work_*``
+     - top to cluster
+     - centroid (9 bits), slot (5), index (11), fill
+     - 8
+   * - ``fetch_req_*``
+     - cluster to top
+     - index (11), tag (7)
+     - 4
+   * - ``fetch_rsp_*``
+     - top to cluster
+     - data (128), tag (7), beat, weight flag
+     - 4
+   * - ``wb_*``
+     - cluster to top
+     - data (128), centroid, slot, beat (2)
+     - 8
+
+The round trip of a credit is about five cycles (top flop, cluster input register, cluster buffer,
+cluster output flop, clamp and top input register), which four places cover at one beat every two
+cycles. The cluster also has ``cfg_c_in``, ``cfg_c_out`` and ``cfg_shift`` (static during a layer),
+``status_idle``, ``clk``, ``rst_n`` (synchronous, from the top's power sequencer), ``scan_en``,
+``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
+
+Write-back bound
+----------------
+
+Every centroid writes K x C_out / 16 beats over the one W channel. With R real neighbors per centroid,
+the four clusters need R x C_in x C_out / 96 cycles of compute. The clusters run at full rate only where
+
+.. code-block:: text
+
+   R x C_in x C_out / 96  >=  K x C_out / 16,   that is   R >= 6 x K / C_in
+
+which is R >= 6 at K = 32 and C_in = 32. Below that the layer is bound by write-back at
+16 x R x C_in / K MACs a cycle, for example 32 MACs a cycle at R = 2. The throughput workload uses lists
+with more than 6 real neighbors in 32, and a sparse run measures the bound.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the middle of the south edge. One tree feeds the top's flops, its memories and the four
+cluster clock gates (``ICGx1``, with SE driven by ``scan_en``). Each cluster has its own tree, and the
+top's tree reaches each cluster's ``clk`` pin early by that tree's insertion delay, taken from the
+cluster's abstract. ``pclk`` feeds only the APB half of the bridge.
+
+Inside a domain every flop has a synchronous reset from that domain's synchronizer, because the kit's
+scan flops have no asynchronous reset. The synchronizer catches the reset with two asynchronously
+cleared flops and retimes it through two plain flops, so nothing but those two flops sees an edge that
+is not aligned to the clock. The crossings are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ``rst_n`` into ``clk`` and into ``pclk``, ``presetn`` into ``pclk``
+     - reset synchronizer
+   * - bridge request (``pclk`` to ``clk``) and acknowledge (``clk`` to ``pclk``)
+     - two-flop synchronizer, four-phase handshake
+   * - bridge address, write data and read data
+     - held stable while the request or acknowledge is high
+   * - ``vdds_good``
+     - two-flop synchronizer without reset
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 888 ps, with its hold check
+removed.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setting
+     - Clocks
+   * - ``func``
+     - ``scan_en`` and ``test_mode`` low, clusters on
+     - ``clk`` 888 ps, ``pclk`` 4 ns
+   * - ``clusters_off``
+     - clamps on, cluster clock gates off, cluster reset asserted
+     - as ``func``
+   * - ``scan_shift``
+     - ``scan_en`` and ``test_mode`` high
+     - all at 10 ns
+
+The cluster has the modes ``func`` and ``scan_shift``. In scan shift the clock gates open through their
+test pin, the reset synchronizers pass their pins through, the clamps open so that cluster chains reach
+the top's scan outputs, and ``vdds_req`` is held high. Each chain stays inside one clock domain and one
+supply and never ends on a synchronizer's first stage.
+
+Power
+-----
+
+``VDD`` (0.7 V) supplies the top and ``VDDS`` (0.7 V) the clusters. The SoC regulator switches ``VDDS`` off
+between frames through the handshake in the interface note. Both rails are described in UPF:
+domains ``PD_TOP`` and ``PD_CLUSTER``, clamp-low isolation at the parent on every cluster output with
+``cluster_isolate``, and the power states ON and CLUSTERS_OFF. The block has no power switch.
+
+The static drop must stay within 3% at 1.25 times the peak power, so at the measured peak power the two
+levels' drops must sum to at most 2.4%. The top takes 2.0% (``VDD``, and ``VDDS`` from the bumps to the
+cluster pins) and the cluster 0.4% of its own. Bumps sit on a 50 um grid. Those over the clusters carry
+``VDDS`` on two sites of three and ``VSS`` on the rest, the others ``VDD`` and ``VSS``.
+
+Floorplan
+---------
+
+The clusters sit in pairs north and south of a horizontal spine that holds the top's logic and memories.
+The southern pair is placed R0 and the northern pair MX, so every cluster's pins face the spine. The
+spine holds, west to east: stream stage 1, the sampling loop with its coordinate and minimum-distance
+memories in MY and R0 pairs around pin channels, the table, dispatcher, AXI engine, clamps and stream
+stage 2 in the middle under the AXI pins, and the centroid memory, registers, power sequencer and stream
+stage 3 to the east. Congestion in the spine is the main risk, so it is judged on the global-route map
+before any detailed route.
+
+Sizes and margins
+-----------------
+
+Timing. The period is 888 ps. After 27 ps of setup uncertainty and the 5% derate, about 815 ps remain
+for logic at SS, 0.63 V, 100 C. The memories have a typical view only and take a 10% derate, which
+turns a 218 ps read into about 240 ps, so every memory output is registered before logic.
+
+Cluster boundary. Cluster clock to output pin takes at most 300 ps. In the top, the path from a cluster
+pin through its clamp to the first flop takes at most 450 ps, and a top flop to a cluster input pin at
+most 450 ps.
+
+Port budgets count from the mean clock arrival at the port registers: AXI 400 ps in and out, stream
+input 355 ps and output 440 ps, APB 2.0 ns. Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+Area. The cluster outline and the die size are derived from the trial synthesis in the run records.
