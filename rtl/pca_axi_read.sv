@@ -1,0 +1,257 @@
+// AXI read side: four read ports arbitrated onto AR, R beats routed back by ID.
+module pca_axi_read (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic [3:0]   axi_cache,
+  input  logic [2:0]   axi_prot,
+  input  logic [3:0]   axi_qos,
+
+  input  logic         rd0_ar_valid,
+  input  logic [31:0]  rd0_ar_addr,
+  input  logic [7:0]   rd0_ar_len,
+  output logic         rd0_ar_ready,
+  output logic         rd0_r_valid,
+  output logic [127:0] rd0_r_data,
+  output logic         rd0_r_last,
+  input  logic         rd0_r_ready,
+
+  input  logic         rd1_ar_valid,
+  input  logic [31:0]  rd1_ar_addr,
+  input  logic [7:0]   rd1_ar_len,
+  output logic         rd1_ar_ready,
+  output logic         rd1_r_valid,
+  output logic [127:0] rd1_r_data,
+  output logic         rd1_r_last,
+  input  logic         rd1_r_ready,
+
+  input  logic         rd2_ar_valid,
+  input  logic [31:0]  rd2_ar_addr,
+  input  logic [7:0]   rd2_ar_len,
+  output logic         rd2_ar_ready,
+  output logic         rd2_r_valid,
+  output logic [127:0] rd2_r_data,
+  output logic         rd2_r_last,
+  input  logic         rd2_r_ready,
+
+  input  logic         rd3_ar_valid,
+  input  logic [31:0]  rd3_ar_addr,
+  input  logic [7:0]   rd3_ar_len,
+  output logic         rd3_ar_ready,
+  output logic         rd3_r_valid,
+  output logic [127:0] rd3_r_data,
+  output logic         rd3_r_last,
+  input  logic         rd3_r_ready,
+
+  output logic         read_error,
+
+  output logic [3:0]   m_axi_arid,
+  output logic [31:0]  m_axi_araddr,
+  output logic [7:0]   m_axi_arlen,
+  output logic [2:0]   m_axi_arsize,
+  output logic [1:0]   m_axi_arburst,
+  output logic         m_axi_arlock,
+  output logic [3:0]   m_axi_arcache,
+  output logic [2:0]   m_axi_arprot,
+  output logic [3:0]   m_axi_arqos,
+  output logic         m_axi_arvalid,
+  input  logic         m_axi_arready,
+  input  logic [3:0]   m_axi_rid,
+  input  logic [127:0] m_axi_rdata,
+  input  logic [1:0]   m_axi_rresp,
+  input  logic         m_axi_rlast,
+  input  logic         m_axi_rvalid,
+  output logic         m_axi_rready
+);
+
+  // AR ARBITRATION
+  // The grant is registered and held until the slice takes the request, so
+  // every ar_ready is an AND of two flops.
+  logic [3:0]       port_request;
+  logic [3:0][39:0] port_address;
+  logic [3:0]       grant;
+  logic [3:0]       last_grant;
+  logic [3:0]       next_grant;
+  logic [1:0]       grant_index;
+  logic [39:0]      granted_address;
+  logic             ar_ready;
+  logic             ar_push;
+  logic             accept;
+  logic [54:0]      ar_payload;
+
+  assign port_request = {rd3_ar_valid, rd2_ar_valid, rd1_ar_valid, rd0_ar_valid};
+  assign port_address = {{rd3_ar_len, rd3_ar_addr}, {rd2_ar_len, rd2_ar_addr},
+                         {rd1_ar_len, rd1_ar_addr}, {rd0_ar_len, rd0_ar_addr}};
+
+  assign rd0_ar_ready = grant[0] & ar_ready;
+  assign rd1_ar_ready = grant[1] & ar_ready;
+  assign rd2_ar_ready = grant[2] & ar_ready;
+  assign rd3_ar_ready = grant[3] & ar_ready;
+  assign ar_push = (grant & port_request) != '0;
+  assign accept = ar_push & ar_ready;
+
+  pca_axi_arbiter #(.REQUESTERS(4)) u_port_arbiter (
+    .request    (port_request),
+    .last_grant (accept ? grant : last_grant),
+    .grant      (next_grant)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant <= '0;
+      last_grant <= 4'b1000;
+    end else begin
+      if (!ar_push || accept) begin
+        grant <= next_grant;
+      end
+      if (accept) begin
+        last_grant <= grant;
+      end
+    end
+  end
+
+  always_comb begin
+    granted_address = '0;
+    grant_index = '0;
+    for (int port = 0; port < 4; port++) begin
+      granted_address |= port_address[port] & {40{grant[port]}};
+      if (grant[port]) begin
+        grant_index = 2'(port);
+      end
+    end
+  end
+
+  assign ar_payload = {2'b00, grant_index, granted_address[31:0], granted_address[39:32],
+                       axi_cache, axi_prot, axi_qos};
+
+  pca_axi_skid #(.WIDTH(55)) u_ar_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (ar_push),
+    .in_ready  (ar_ready),
+    .in_data   (ar_payload),
+    .out_valid (m_axi_arvalid),
+    .out_ready (m_axi_arready),
+    .out_data  ({m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arcache, m_axi_arprot, m_axi_arqos})
+  );
+
+  assign m_axi_arsize = 3'b100;
+  assign m_axi_arburst = 2'b01;
+  assign m_axi_arlock = 1'b0;
+
+  // R BUFFER
+  // Beats go from the port straight into two clock-gated entries, so R reaches
+  // flop inputs with no logic in between.
+  logic         r_push;
+  logic         head_valid;
+  logic [130:0] head;
+  logic [1:0]   head_id;
+  logic         head_last;
+  logic [127:0] head_data;
+  logic         head_pop;
+  logic [3:0]   port_ready;
+  logic [1:0]   r_count;
+  logic         r_write_index;
+  logic         r_read_index;
+  logic [130:0] r_entries [2];
+
+  assign r_push = m_axi_rvalid & m_axi_rready;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_r_entry
+    logic         entry_clk;
+    logic [130:0] beat;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (r_push && r_write_index == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= {m_axi_rid[1:0], m_axi_rlast, m_axi_rdata};
+    end
+
+    assign r_entries[entry] = beat;
+  end
+
+  assign head_valid = (r_count != 2'd0);
+  assign head = r_read_index ? r_entries[1] : r_entries[0];
+
+  // RREADY assumes the beat it allowed last cycle arrives and nothing leaves
+  // unless a pop is seen, to keep RVALID off this path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_count <= '0;
+      r_write_index <= 1'b0;
+      r_read_index <= 1'b0;
+      m_axi_rready <= 1'b0;
+    end else begin
+      r_count <= r_count + 2'(r_push) - 2'(head_pop);
+      r_write_index <= r_write_index ^ r_push;
+      r_read_index <= r_read_index ^ head_pop;
+      m_axi_rready <= ({1'b0, r_count} + 3'(m_axi_rready) - 3'(head_pop)) <= 3'd1;
+    end
+  end
+
+  // Response errors
+  logic r_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_error <= 1'b0;
+    end else begin
+      r_error <= r_push & (m_axi_rresp != 2'b00);
+    end
+  end
+
+  assign read_error = r_error;
+
+  // R ROUTING
+  assign {head_id, head_last, head_data} = head;
+  assign port_ready = {rd3_r_ready, rd2_r_ready, rd1_r_ready, rd0_r_ready};
+  assign head_pop = head_valid & port_ready[head_id];
+
+  assign rd0_r_valid = head_valid & (head_id == 2'd0);
+  assign rd1_r_valid = head_valid & (head_id == 2'd1);
+  assign rd2_r_valid = head_valid & (head_id == 2'd2);
+  assign rd3_r_valid = head_valid & (head_id == 2'd3);
+  assign rd0_r_data = head_data;
+  assign rd1_r_data = head_data;
+  assign rd2_r_data = head_data;
+  assign rd3_r_data = head_data;
+  assign rd0_r_last = head_last;
+  assign rd1_r_last = head_last;
+  assign rd2_r_last = head_last;
+  assign rd3_r_last = head_last;
+
+  // CHECKS
+  logic [3:0][9:0] open_bursts;
+  logic            ar_sent;
+
+  assign ar_sent = m_axi_arvalid & m_axi_arready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_bursts <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        open_bursts[port] <= open_bursts[port]
+                             + 10'(ar_sent && m_axi_arid == 4'(port))
+                             - 10'(r_push && m_axi_rlast && m_axi_rid == 4'(port));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      rid_matches_port: assert (!r_push || (m_axi_rid <= 4'd3 && open_bursts[m_axi_rid[1:0]] != '0));
+      r_buffer_room: assert (!r_push || r_count != 2'd2);
+      ar_within_4k: assert (!accept
+                            || ({1'b0, granted_address[11:4]} + {1'b0, granted_address[39:32]}) < 9'd256);
+    end
+  end
+
+endmodule
