@@ -95,7 +95,7 @@ var
   push_valid: boolean;
   order: array [0 .. ENTRIES - 1] of order_slot_t;
   order_count: position_t;
-  order_issued: position_t;                      -- slots taken by the issue register or later
+  order_issued: position_t;                      -- slots passed to the address registers
 
   -- feature reads
   issue_valid: boolean;
@@ -265,7 +265,7 @@ begin
     end;
   end;
   order_count := order_count - 1;
-  assert order_issued > 0 "beat for a read not yet issued";
+  assert order_issued > 0 "beat for a read not yet requested";
   order_issued := order_issued - 1;
 end;
 
@@ -704,7 +704,7 @@ invariant "hold register holds a responding entry"
   !hold.valid
   | (table[hold.entry].state = SEND & table[hold.entry].index = hold.index);
 
-invariant "every beat belongs to an issued read"
+invariant "every beat belongs to a requested read"
   order_issued = (issue_valid ? 1 : 0) + (ar_valid ? 1 : 0) + memory_count
     + (r_valid & r_beat = BEATS - 1 ? 1 : 0);
 

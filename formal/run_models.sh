@@ -70,19 +70,23 @@ if [ "${1:-}" != replay ]; then
   run coalesce_messages coalesce_messages '' '' 2
   run coalesce_pipeline coalesce_pipeline '' '' 2
   run coalesce_pipeline_one_beat coalesce_pipeline 's/BEATS: 2;/BEATS: 1;/' '' 2
-  run coalesce_pipeline_beat0_stall coalesce_pipeline 's/BEAT0_RULE: 1;/BEAT0_RULE: 2;/' '' 2
+  run coalesce_pipeline_four_open coalesce_pipeline \
+    's/CLUSTERS: 4;/CLUSTERS: 3;/; s/OPEN_LIMIT: 3;/OPEN_LIMIT: 4;/' '' 2
 
 # COUNTEREXAMPLES
 else
   run replay_beat0_merge coalesce_pipeline \
-    's/BEAT0_RULE: 1;/BEAT0_RULE: 0;/' \
+    's/BEAT_PATH: 0;/BEAT_PATH: 1;/' \
     'feature beat out of order' 1
   run replay_release_merge coalesce_pipeline \
-    's/BEATS: 2;/BEATS: 1;/; s/BEAT0_RULE: 1;/BEAT0_RULE: 0;/' \
+    's/BEATS: 2;/BEATS: 1;/; s/BEAT_PATH: 0;/BEAT_PATH: 1;/' \
     'invariant "each request owned exactly once" failed' 1
   run replay_beat0_allocate coalesce_pipeline \
-    's/BEAT0_RULE: 1;/BEAT0_RULE: 3;/' \
+    's/BEAT_PATH: 0;/BEAT_PATH: 2;/' \
     'invariant "one waiting entry per index" failed' 1
+  run replay_release_block coalesce_pipeline \
+    's/BLOCK_IN_RELEASE: false;/BLOCK_IN_RELEASE: true;/' \
+    'deadlock' 1
   run replay_stale_weight coalesce_messages \
     's/DRAIN_WAITS_FOR_WEIGHTS: true;/DRAIN_WAITS_FOR_WEIGHTS: false;/' \
     'weight beat out of order' 1
