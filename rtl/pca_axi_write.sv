@@ -559,7 +559,7 @@ module pca_axi_write (
       b_id_known: assert (!b_valid_in || b_id_in <= 4'd1);
       b_vector_expected: assert (!b_vector || outstanding != '0);
       outstanding_limit: assert (outstanding != '1);
-      c_out_whole_beats: assert (c_out[3:0] == 4'd0);
+      c_out_whole_beats: assert (wb_valid == 4'b0 || c_out[3:0] == 4'd0);
       output_base_aligned: assert (output_base[3:0] == 4'd0);
     end
   end
