@@ -35,6 +35,13 @@ load_ff = 5
 [[macro]]
 name = "fakeram_256x64"
 
+# The bench runs the whole top, so the top's own memories need their entries too.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]

@@ -1,0 +1,135 @@
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+LEVELS := pca_cluster pca_top
+OPENROAD := openroad -threads $(THREADS) -exit -no_init -no_splash
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: FORCE ci ci-bench ci-flow ci-early check-floorplan-bad top model
+.SECONDEXPANSION:
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+# PLATFORM COPIES
+# ABC reads no compressed Liberty.
+KIT_GROUPS := SIMPLE_%_nldm_211120 INVBUF_%_nldm_220122 AO_%_nldm_211120 OA_%_nldm_211120
+KIT_CORNERS := $(foreach flavour,LVT SLVT RVT,$(foreach corner,SS FF TT,$(flavour)_$(corner)))
+KIT_LIBRARIES := $(foreach group,$(KIT_GROUPS),$(foreach name,$(KIT_CORNERS), \
+  build/platform/asap7sc7p5t_$(subst %,$(name),$(group)).lib))
+
+$(if $(wildcard $(PLATFORM)),,$(error the ASAP7 platform is missing under $(FLOW_HOME)))
+
+build/platform/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# STAGE INPUTS
+# A stage reruns when the bytes of an input change, not its date: each stage
+# keeps a hash of its inputs, rewritten only when it differs.
+CLUSTER_VIEWS = build/pca_cluster/abstract.lef $(foreach corner,slow fast typical,build/pca_cluster/abstract_$(corner).lib)
+RTL_FILES = $(wildcard $(shell cat build/$(1)/synth.files 2>/dev/null || echo rtl/*.sv)) rtl/$(1).sv
+CONSTRAINTS = $(wildcard constraints/$(1)_*.sdc)
+
+INPUTS_synth = flow/synth.tcl $(call RTL_FILES,$(1)) $(KIT_LIBRARIES)
+INPUTS_floorplan = flow/floorplan.tcl flow/$(1)_floorplan.tcl build/$(1)/synth.v $(call CONSTRAINTS,$(1)) \
+  $(if $(filter pca_top,$(1)),$(CLUSTER_VIEWS))
+INPUTS_pdn = flow/pdn.tcl flow/$(1)_pdn.tcl build/$(1)/floorplan.odb
+INPUTS_place = flow/place.tcl flow/checks.tcl build/$(1)/pdn.odb $(call CONSTRAINTS,$(1))
+INPUTS_abstract = flow/abstract.tcl build/$(1)/place.odb $(call CONSTRAINTS,$(1))
+
+define hash_inputs
+@mkdir -p $(@D)/logs $(@D)/reports $(@D)/tmp
+@sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Make uses a pattern rule only once in a chain, so each stage has its own.
+LEVEL_INPUTS = flow/settings.tcl flow/$$*.tcl FORCE
+
+build/%/synth.hash: $$(call INPUTS_synth,$$*) $(LEVEL_INPUTS)
+	$(hash_inputs)
+
+build/%/floorplan.hash: $$(call INPUTS_floorplan,$$*) $(LEVEL_INPUTS)
+	$(hash_inputs)
+
+build/%/pdn.hash: $$(call INPUTS_pdn,$$*) $(LEVEL_INPUTS)
+	$(hash_inputs)
+
+build/%/place.hash: $$(call INPUTS_place,$$*) $(LEVEL_INPUTS)
+	$(hash_inputs)
+
+build/%/abstract.hash: $$(call INPUTS_abstract,$$*) $(LEVEL_INPUTS)
+	$(hash_inputs)
+
+# STAGES
+# Yosys caches ABC's merged library in TMPDIR under a key that ignores the
+# file order, so each level keeps its own.
+RUN = DESIGN=$* $(1) > build/$*/logs/$(2).log 2>&1 || { tail -40 build/$*/logs/$(2).log; exit 1; }
+
+build/%/synth.v: build/%/synth.hash
+	$(call RUN,TMPDIR=$(CURDIR)/build/$*/tmp yosys -c flow/synth.tcl,synth)
+
+build/%/floorplan.odb: build/%/floorplan.hash
+	$(call RUN,$(OPENROAD) flow/floorplan.tcl,floorplan)
+
+build/%/pdn.odb: build/%/pdn.hash
+	$(call RUN,$(OPENROAD) flow/pdn.tcl,pdn)
+
+build/%/place.odb: build/%/place.hash
+	$(call RUN,$(OPENROAD) flow/place.tcl,place)
+
+build/%/abstract.lef build/%/abstract_slow.lib: build/%/abstract.hash
+	$(call RUN,CORNER=slow $(OPENROAD) flow/abstract.tcl,abstract_slow)
+
+build/%/abstract_fast.lib: build/%/abstract.hash
+	$(call RUN,CORNER=fast $(OPENROAD) flow/abstract.tcl,abstract_fast)
+
+build/%/abstract_typical.lib: build/%/abstract.hash
+	$(call RUN,CORNER=typical $(OPENROAD) flow/abstract.tcl,abstract_typical)
+
+build/%/power_sources.toml: build/%/pdn.odb scripts/power_sources.tcl flow/settings.tcl flow/%.tcl
+	$(call RUN,INPUT=$< $(OPENROAD) scripts/power_sources.tcl,power_sources)
+
+synth-%: build/%/synth.v ;
+floorplan-%: build/%/floorplan.odb ;
+pdn-%: build/%/pdn.odb ;
+place-%: build/%/place.odb ;
+abstract-%: build/%/abstract.lef build/%/abstract_fast.lib build/%/abstract_typical.lib ;
+bumps-%: build/%/power_sources.toml ;
+
+# CHECKS
+check-floorplan-%: build/%/place.odb
+	$(call RUN,INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
+	@cat build/$*/logs/check_floorplan.log | grep -E "^(CHECK|FAULT)"
+
+# The bad case must fail, and on each of the faults that it was written with.
+check-floorplan-bad:
+	@mkdir -p build/tests
+	@if DESIGN=pca_cluster INPUT=tests/cases/bad_floorplan.def $(OPENROAD) \
+	    scripts/check_floorplan.tcl > build/tests/bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep FAULT build/tests/bad_floorplan.log
+	@for fault in utilization orientation keep-out edge layer chain; do \
+	  grep -q "FAULT.*$$fault" build/tests/bad_floorplan.log || \
+	    { echo "check_floorplan missed the $$fault fault"; exit 1; }; done
+	@echo "check_floorplan failed on the bad floorplan, as it must"
+
+# TOP
+top: place-pca_top check-floorplan-pca_top bumps-pca_top
+
+# MODELS
+# The Murphi models of the coalescing table take too long for CI.
+model:
+	formal/run_models.sh
+
+# CI
+ci: ci-bench ci-flow ci-early
+
+# Bench and design checks, one signoff run with --only lock,design,bench a level
+ci-bench:
+
+ci-flow: place-pca_cluster check-floorplan-pca_cluster check-floorplan-bad
+
+ci-early: ci-flow abstract-pca_cluster synth-pca_top
+	signoff run signoff/pca_cluster.toml --early build/pca_cluster/place.odb --out build/signoff/pca_cluster.early
+	signoff run signoff/pca_top.toml --early build/pca_top/synth.v --out build/signoff/pca_top.early

@@ -1,0 +1,73 @@
+# SYNTHESIS
+# The clusters are hardened, so synthesis sees only their ports, and the
+# floorplan reads the block's abstract.
+set macro_names {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+set macro_lefs {}
+set macro_libraries {}
+foreach name $macro_names {
+  lappend macro_lefs $platform/lef/$name.lef
+  lappend macro_libraries $lib_dir/$name.lib
+}
+set blackbox_modules {pca_cluster}
+set blocks {pca_cluster}
+
+# The front end still resolves the cluster's own SRAMs inside the black box.
+set blackbox_libraries [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_128x64.lib]
+
+# CONSTRAINTS
+set flow_sdc constraints/pca_top_func.sdc
+
+# FLOORPLAN
+# The clusters sit in pairs north (MX) and south (R0) of the spine, with
+# their pin edges facing it. The flanks west and east of the pairs and the
+# channel between them belong to the spine.
+set spine_height 120.0
+set flank_width 40.0
+set cluster_channel 10.8
+set core_margin 2.16
+set signal_layers M2-M7
+set clock_layers M4-M7
+set macro_orientations {fakeram* {R0 MY} pca_cluster {R0 MX}}
+set target_utilization 0.54
+
+# The spine's size follows from the clusters and the bump grid, not from its
+# logic, so its utilization has no floor.
+set utilization_floor 0.0
+
+# SRAMs stand in MY and R0 pairs around pin channels in the spine, with room
+# in and beside each pair for the distance array and the hold buffers.
+set macro_channel 10.0
+set macro_halo 1.08
+set stream_width 20.0
+set pair_gap 10.0
+
+# PINS
+# AXI comes in from the north over the northern clusters on M7. The stream
+# enters west and leaves east on M4 and M6. Everything else is on the south
+# edge: test pins in the west flank, clk and rst_n in the channel between the
+# clusters, APB, the power handshake and irq in the east flank.
+set pin_sides {
+  {m_axi_* north M7}
+  {stream_in_* west {M4 M6}}
+  {stream_out_* east {M4 M6}}
+  {* south {M5 M7}}
+}
+
+# POWER GRID
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# PLACEMENT
+# The routability passes read the clusters' blocked layers as overflow and
+# never settle, so the top is placed by wire length alone and its congestion
+# is judged at global route. Timing-driven passes stop on the kept clamps.
+set place_density 0.60
+set place_options {}
+
+# SCAN CHAINS
+# The top's own chains lead the scan ports, those on clk first and then the
+# one on pclk. The clusters' chains follow and pass the top only through clamps.
+set scan_domains {clk pclk}
+set chain_band 5.4
+set asynchronous_inputs {vdds_good}
+set max_chain_length 600
