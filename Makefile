@@ -63,11 +63,13 @@ build/%/abstract.hash: $$(call INPUTS_abstract,$$*) $(LEVEL_INPUTS)
 
 # STAGES
 # Yosys caches ABC's merged library in TMPDIR under a key that ignores the
-# file order, so each level keeps its own.
+# file order, so each level keeps its own. ABC hangs under a long TMPDIR when
+# TERM is unset, as in CI, so the folder stays short and outside the checkout.
 RUN = DESIGN=$* $(1) > build/$*/logs/$(2).log 2>&1 || { tail -40 build/$*/logs/$(2).log; exit 1; }
 
 build/%/synth.v: build/%/synth.hash
-	$(call RUN,TMPDIR=$(CURDIR)/build/$*/tmp yosys -c flow/synth.tcl,synth)
+	@mkdir -p /tmp/abc_$*
+	$(call RUN,TMPDIR=/tmp/abc_$* yosys -c flow/synth.tcl,synth)
 
 build/%/floorplan.odb: build/%/floorplan.hash
 	$(call RUN,$(OPENROAD) flow/floorplan.tcl,floorplan)

@@ -191,7 +191,7 @@ The round trip of a credit is about five cycles (top flop, cluster input registe
 cluster output flop, clamp and top input register), which four places cover at one beat every two
 cycles. The cluster also has ``cfg_c_in``, ``cfg_c_out`` and ``cfg_shift`` (static during a layer),
 ``status_idle``, ``clk``, ``rst_n`` (synchronous, from the top's power sequencer), ``scan_en``,
-``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
+``test_mode``, ``scan_in[11:0]`` and ``scan_out[11:0]``.
 
 Write-back bound
 ----------------

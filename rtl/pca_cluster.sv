@@ -1,4 +1,4 @@
-// Feature cluster: lockstep INT8 MAC columns behind a registered, credited boundary.
+// Feature cluster with lockstep INT8 MAC columns behind a registered, credited boundary.
 module pca_cluster #(
   parameter int COLUMNS = 6
 ) (
@@ -6,8 +6,8 @@ module pca_cluster #(
   input  logic rst_n,
   input  logic scan_en,
   input  logic test_mode,
-  input  logic [7:0] scan_in,
-  output logic [7:0] scan_out,
+  input  logic [11:0] scan_in,
+  output logic [11:0] scan_out,
   input  logic [5:0] cfg_c_in,
   input  logic [6:0] cfg_c_out,
   input  logic [4:0] cfg_shift,
@@ -74,8 +74,8 @@ module pca_cluster #(
   end
 
   // SCAN AND SPARE INPUTS
-  // Chains are stitched after synthesis, so the RTL leaves the scan pins open.
-  // C_out is a multiple of 16, so its two low bits carry nothing.
+  // Scan chains are stitched after synthesis and the RTL leaves the scan pins open.
+  // The two low bits of C_out are always zero.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -144,7 +144,7 @@ module pca_cluster #(
   );
 
   // TILES AND WEIGHT BANK
-  logic [1:0][7:0] feature_ready;
+  logic [15:0] feature_ready;
   logic [7:0] weight_beats;
   logic load_read;
   logic load_parity;
@@ -186,7 +186,7 @@ module pca_cluster #(
   logic alloc_request;
   logic alloc_grant;
   logic [3:0] alloc_vector;
-  logic [1:0][7:0][3:0] vector_set;
+  logic [63:0] vector_set;
   logic batch_done;
   logic batch_done_parity;
   logic [3:0] batch_done_count;
@@ -194,8 +194,8 @@ module pca_cluster #(
   logic [1:0] column_load_word;
   logic column_valid;
   logic [4:0] column_select_index;
-  logic column_first;
   logic column_last;
+  logic [31:0] column_weights;
   logic requant_start;
   logic [3:0] requant_group;
   logic requant_parity;
@@ -223,6 +223,7 @@ module pca_cluster #(
     .load_address        (load_address),
     .weight_read         (weight_read),
     .weight_address      (weight_address),
+    .weight_data         (weight_data),
     .alloc_request       (alloc_request),
     .alloc_grant         (alloc_grant),
     .alloc_vector        (alloc_vector),
@@ -233,8 +234,8 @@ module pca_cluster #(
     .column_load_word    (column_load_word),
     .column_valid        (column_valid),
     .column_select_index (column_select_index),
-    .column_first        (column_first),
     .column_last         (column_last),
+    .column_weights      (column_weights),
     .requant_start       (requant_start),
     .requant_group       (requant_group),
     .requant_parity      (requant_parity),
@@ -245,7 +246,7 @@ module pca_cluster #(
   );
 
   // MAC COLUMNS
-  logic [COLUMNS-1:0][95:0] hold_sums;
+  logic [96*COLUMNS-1:0] hold_sums;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
     pca_cluster_column u_column (
@@ -256,10 +257,9 @@ module pca_cluster #(
       .load_data    (load_data),
       .select_valid (column_valid),
       .select_index (column_select_index),
-      .select_first (column_first),
       .select_last  (column_last),
-      .weight_word  (weight_data),
-      .hold_sums    (hold_sums[column])
+      .weights      (column_weights),
+      .hold_sums    (hold_sums[96*column +: 96])
     );
   end
 

@@ -115,13 +115,20 @@ module pca_cluster_intake #(
   end
 
   // WORK CREDITS
-  // The waiting hint only steers when a short batch closes, so it is taken a cycle late.
   always_ff @(posedge clk) begin
     if (rst) begin
       work_credit <= 1'b0;
-      real_waiting <= 1'b0;
     end else begin
       work_credit <= pop;
+    end
+  end
+
+  // BATCH CLOSE HINT
+  // The hint only decides when a short batch closes, and a value one cycle old is good enough there.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      real_waiting <= 1'b0;
+    end else begin
       real_waiting <= head_valid & ~queue_fill & queue_space;
     end
   end

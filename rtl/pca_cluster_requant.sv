@@ -10,8 +10,8 @@ module pca_cluster_requant #(
   input  logic start_parity,
   input  logic [3:0] start_count,
   input  logic start_batch_end,
-  input  logic [COLUMNS-1:0][95:0] hold_sums,
-  input  logic [1:0][7:0][3:0] vector_set,
+  input  logic [96*COLUMNS-1:0] hold_sums,
+  input  logic [63:0] vector_set,
   output logic write_valid,
   output logic [6:0] write_address,
   output logic [63:0] write_data,
@@ -58,16 +58,15 @@ module pca_cluster_requant #(
   logic [95:0] column_sums;
 
   always_comb begin
-    column_sums = hold_sums[0];
+    column_sums = hold_sums[95:0];
     for (int column = 1; column < COLUMNS; column++) begin
       if (job_column == 3'(column)) begin
-        column_sums = hold_sums[column];
+        column_sums = hold_sums[96*column +: 96];
       end
     end
   end
 
   typedef struct packed {
-    logic valid;
     logic [2:0] column;
     logic [3:0] group;
     logic parity;
@@ -75,20 +74,23 @@ module pca_cluster_requant #(
     logic [3:0] count;
   } stage_t;
 
+  logic select_valid;
+  logic round_valid;
+  logic clamp_valid;
   stage_t select_stage;
   stage_t round_stage;
   stage_t clamp_stage;
-  logic [3:0][23:0] selected;
+  logic [95:0] selected;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      select_stage.valid <= 1'b0;
-      round_stage.valid <= 1'b0;
-      clamp_stage.valid <= 1'b0;
+      select_valid <= 1'b0;
+      round_valid <= 1'b0;
+      clamp_valid <= 1'b0;
     end else begin
-      select_stage.valid <= job_active;
-      round_stage.valid <= select_stage.valid;
-      clamp_stage.valid <= round_stage.valid;
+      select_valid <= job_active;
+      round_valid <= select_valid;
+      clamp_valid <= round_valid;
     end
   end
 
@@ -98,23 +100,15 @@ module pca_cluster_requant #(
     select_stage.parity <= job_parity;
     select_stage.batch_done <= job_batch_end & job_last_column;
     select_stage.count <= job_count;
-    round_stage.column <= select_stage.column;
-    round_stage.group <= select_stage.group;
-    round_stage.parity <= select_stage.parity;
-    round_stage.batch_done <= select_stage.batch_done;
-    round_stage.count <= select_stage.count;
-    clamp_stage.column <= round_stage.column;
-    clamp_stage.group <= round_stage.group;
-    clamp_stage.parity <= round_stage.parity;
-    clamp_stage.batch_done <= round_stage.batch_done;
-    clamp_stage.count <= round_stage.count;
+    round_stage <= select_stage;
+    clamp_stage <= round_stage;
     selected <= column_sums;
   end
 
   // ROUND
   // The round is added in 25 bits so that a sum near the positive limit cannot wrap.
   logic [23:0] round_value;
-  logic [3:0][24:0] rounded;
+  logic [99:0] rounded;
 
   always_ff @(posedge clk) begin
     round_value <= (shift == 5'd0) ? 24'd0 : 24'd1 << (shift - 5'd1);
@@ -122,43 +116,43 @@ module pca_cluster_requant #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      rounded[lane] <= {selected[lane][23], selected[lane]} + {1'b0, round_value};
+      rounded[25*lane +: 25] <= {selected[24*lane+23], selected[24*lane +: 24]} + {1'b0, round_value};
     end
   end
 
   // SHIFT AND CLAMP
-  logic [3:0][24:0] shifted;
-  logic [3:0][7:0] clamped;
+  logic [99:0] shifted;
+  logic [31:0] clamped;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      shifted[lane] = $signed(rounded[lane]) >>> shift;
+      shifted[25*lane +: 25] = $signed(rounded[25*lane +: 25]) >>> shift;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (shifted[lane][24]) begin
-        clamped[lane] <= 8'd0;
-      end else if (|shifted[lane][23:7]) begin
-        clamped[lane] <= 8'd127;
+      if (shifted[25*lane+24]) begin
+        clamped[8*lane +: 8] <= 8'd0;
+      end else if (|shifted[25*lane+7 +: 17]) begin
+        clamped[8*lane +: 8] <= 8'd127;
       end else begin
-        clamped[lane] <= {1'b0, shifted[lane][6:0]};
+        clamped[8*lane +: 8] <= {1'b0, shifted[25*lane +: 7]};
       end
     end
   end
 
   // PACK AND WRITE
   // Even groups are parked per column because a buffer word holds two groups.
-  logic [COLUMNS-1:0][31:0] even_bytes;
+  logic [32*COLUMNS-1:0] even_bytes;
   logic [3:0] write_vector;
 
-  assign write_vector = vector_set[clamp_stage.parity][clamp_stage.column];
+  assign write_vector = vector_set[{clamp_stage.parity, clamp_stage.column, 2'b00} +: 4];
 
   always_ff @(posedge clk) begin
     for (int column = 0; column < COLUMNS; column++) begin
-      if (clamp_stage.valid && !clamp_stage.group[0] && clamp_stage.column == 3'(column)) begin
-        even_bytes[column] <= clamped;
+      if (clamp_valid && !clamp_stage.group[0] && clamp_stage.column == 3'(column)) begin
+        even_bytes[32*column +: 32] <= clamped;
       end
     end
   end
@@ -168,21 +162,21 @@ module pca_cluster_requant #(
       write_valid <= 1'b0;
       batch_done <= 1'b0;
     end else begin
-      write_valid <= clamp_stage.valid & clamp_stage.group[0];
-      batch_done <= clamp_stage.valid & clamp_stage.batch_done;
+      write_valid <= clamp_valid & clamp_stage.group[0];
+      batch_done <= clamp_valid & clamp_stage.batch_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clamp_stage.valid && clamp_stage.group[0]) begin
+    if (clamp_valid && clamp_stage.group[0]) begin
       write_address <= {write_vector, clamp_stage.group[3:1]};
-      write_data <= {clamped, even_bytes[clamp_stage.column]};
+      write_data <= {clamped, even_bytes[32*clamp_stage.column +: 32]};
     end
     batch_done_parity <= clamp_stage.parity;
     batch_done_count <= clamp_stage.count;
   end
 
-  assign idle = !job_active && !select_stage.valid && !round_stage.valid && !clamp_stage.valid
+  assign idle = !job_active && !select_valid && !round_valid && !clamp_valid
                 && !write_valid;
 
   always_ff @(posedge clk) begin

@@ -12,25 +12,26 @@ module pca_cluster_sequencer #(
   input  logic [3:0] form_count,
   input  logic form_parity,
   input  logic real_waiting,
-  input  logic [1:0][7:0] feature_ready,
+  input  logic [15:0] feature_ready,
   output logic form_take,
   output logic load_read,
   output logic load_parity,
   output logic [4:0] load_address,
   output logic weight_read,
   output logic [7:0] weight_address,
+  input  logic [63:0] weight_data,
   output logic alloc_request,
   input  logic alloc_grant,
   input  logic [3:0] alloc_vector,
-  output logic [1:0][7:0][3:0] vector_set,
+  output logic [63:0] vector_set,
   input  logic batch_done,
   input  logic batch_done_parity,
   output logic [COLUMNS-1:0] column_load,
   output logic [1:0] column_load_word,
   output logic column_valid,
   output logic [4:0] column_select_index,
-  output logic column_first,
   output logic column_last,
+  output logic [31:0] column_weights,
   output logic requant_start,
   output logic [3:0] requant_group,
   output logic requant_parity,
@@ -79,20 +80,21 @@ module pca_cluster_sequencer #(
   assign loader_is_issuing = load_busy & load_started;
 
   // BATCH CLOSE
-  // A short batch closes only when the columns would otherwise wait, so that late items still join.
+  // A short batch closes only when the columns would otherwise wait, which lets late items join.
   logic [7:0] form_mask;
   logic form_ready;
   logic near_end;
 
   assign form_mask = 8'((9'd1 << form_count) - 9'd1);
-  assign form_ready = form_count != 4'd0 && (feature_ready[form_parity] & form_mask) == form_mask;
+  assign form_ready = form_count != 4'd0
+                      && (feature_ready[{form_parity, 3'b000} +: 8] & form_mask) == form_mask;
   assign near_end = run ? issue_last_group : weights_ready;
   assign form_take = !load_busy && form_ready
                      && (form_count == 4'(COLUMNS) || (!real_waiting && near_end));
 
   // COLUMN REGISTER LOADS
-  // A word of the running batch is overwritten only after its last byte has been selected in
-  // the final group, so the next batch loads behind the running one.
+  // The next batch loads behind the running one. A word is overwritten only after the running
+  // batch has selected its last byte in the final group.
   assign word_free = !load_wait
                      || (issue_valid && issue_last_group && issue_input >= {load_word, 3'b111});
   assign load_read = load_busy && !load_reads_done && word_free;
@@ -147,34 +149,31 @@ module pca_cluster_sequencer #(
   end
 
   typedef struct packed {
-    logic valid;
     logic [2:0] column;
     logic [1:0] word;
   } load_stage_t;
 
+  logic [2:1] load_valid;
   load_stage_t load_d1;
   load_stage_t load_d2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      load_d1.valid <= 1'b0;
-      load_d2.valid <= 1'b0;
+      load_valid <= '0;
     end else begin
-      load_d1.valid <= load_read;
-      load_d2.valid <= load_d1.valid;
+      load_valid <= {load_valid[1], load_read};
     end
   end
 
   always_ff @(posedge clk) begin
     load_d1.column <= load_column;
     load_d1.word <= load_word;
-    load_d2.column <= load_d1.column;
-    load_d2.word <= load_d1.word;
+    load_d2 <= load_d1;
   end
 
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
-      column_load[column] = load_d2.valid && load_d2.column == 3'(column);
+      column_load[column] = load_valid[2] && load_d2.column == 3'(column);
     end
   end
 
@@ -197,7 +196,7 @@ module pca_cluster_sequencer #(
 
   always_ff @(posedge clk) begin
     if (alloc_grant) begin
-      vector_set[load_parity][alloc_count[2:0]] <= alloc_vector;
+      vector_set[{load_parity, alloc_count[2:0], 2'b00} +: 4] <= alloc_vector;
     end
   end
 
@@ -256,10 +255,9 @@ module pca_cluster_sequencer #(
   end
 
   // MAC PIPELINE
+  // Stages are named by the column step they feed: weight read wait, select, multiply, product add
+  // and accumulate.
   typedef struct packed {
-    logic valid;
-    logic [4:0] input_index;
-    logic first;
     logic last;
     logic [3:0] group;
     logic parity;
@@ -267,53 +265,53 @@ module pca_cluster_sequencer #(
     logic batch_end;
   } mac_stage_t;
 
-  mac_stage_t stage [1:5];
+  logic [5:1] stage_valid;
+  logic [4:0] read_input;
+  logic [4:0] select_input;
+  mac_stage_t read_stage;
+  mac_stage_t select_stage;
+  mac_stage_t multiply_stage;
+  mac_stage_t product_stage;
+  mac_stage_t accumulate_stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int index = 1; index <= 5; index++) begin
-        stage[index].valid <= 1'b0;
-      end
+      stage_valid <= '0;
     end else begin
-      stage[1].valid <= issue_valid;
-      for (int index = 2; index <= 5; index++) begin
-        stage[index].valid <= stage[index - 1].valid;
-      end
+      stage_valid <= {stage_valid[4:1], issue_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage[1].input_index <= issue_input;
-    stage[1].first <= issue_input == 5'd0;
-    stage[1].last <= issue_group_end;
-    stage[1].group <= issue_group;
-    stage[1].parity <= issue_parity;
-    stage[1].count <= issue_count;
-    stage[1].batch_end <= issue_batch_end;
-    for (int index = 2; index <= 5; index++) begin
-      stage[index].input_index <= stage[index - 1].input_index;
-      stage[index].first <= stage[index - 1].first;
-      stage[index].last <= stage[index - 1].last;
-      stage[index].group <= stage[index - 1].group;
-      stage[index].parity <= stage[index - 1].parity;
-      stage[index].count <= stage[index - 1].count;
-      stage[index].batch_end <= stage[index - 1].batch_end;
-    end
+    read_input <= issue_input;
+    select_input <= read_input;
+    read_stage.last <= issue_group_end;
+    read_stage.group <= issue_group;
+    read_stage.parity <= issue_parity;
+    read_stage.count <= issue_count;
+    read_stage.batch_end <= issue_batch_end;
+    select_stage <= read_stage;
+    multiply_stage <= select_stage;
+    product_stage <= multiply_stage;
+    accumulate_stage <= product_stage;
   end
 
-  assign column_valid = stage[2].valid;
-  assign column_select_index = stage[2].input_index;
-  assign column_first = stage[2].first;
-  assign column_last = stage[2].last;
+  // A weight word holds the pair of inputs that starts on an even step.
+  always_ff @(posedge clk) begin
+    column_weights <= select_input[0] ? weight_data[63:32] : weight_data[31:0];
+  end
 
-  assign requant_start = stage[5].valid && stage[5].last;
-  assign requant_group = stage[5].group;
-  assign requant_parity = stage[5].parity;
-  assign requant_count = stage[5].count;
-  assign requant_batch_end = stage[5].batch_end;
+  assign column_valid = stage_valid[2];
+  assign column_select_index = select_input;
+  assign column_last = select_stage.last;
 
-  assign computing = run || stage[1].valid || stage[2].valid || stage[3].valid || stage[4].valid
-                     || stage[5].valid;
+  assign requant_start = stage_valid[5] && accumulate_stage.last;
+  assign requant_group = accumulate_stage.group;
+  assign requant_parity = accumulate_stage.parity;
+  assign requant_count = accumulate_stage.count;
+  assign requant_batch_end = accumulate_stage.batch_end;
+
+  assign computing = run || stage_valid != 5'b00000;
   assign idle = !computing && !load_busy && busy == 2'b00;
 
   always_ff @(posedge clk) begin

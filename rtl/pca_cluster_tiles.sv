@@ -12,7 +12,7 @@ module pca_cluster_tiles (
   input  logic join_valid,
   input  logic join_parity,
   input  logic [2:0] join_column,
-  output logic [1:0][7:0] feature_ready,
+  output logic [15:0] feature_ready,
   output logic [7:0] weight_beats,
   input  logic computing,
   input  logic load_read,
@@ -73,7 +73,7 @@ module pca_cluster_tiles (
     end
   end
 
-  // Every beat is written as two words on consecutive cycles, low half first.
+  // DRAIN
   logic head_weight;
   logic [6:0] head_tag;
   logic head_beat;
@@ -92,32 +92,29 @@ module pca_cluster_tiles (
   assign weight_write = drain & head_weight;
 
   // FEATURE ARRIVAL
-  logic [1:0][7:0][1:0] beat_seen;
+  logic [31:0] beat_seen;             // tile, slot, beat
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_seen <= '0;
     end else begin
       if (join_valid) begin
-        beat_seen[join_parity][join_column] <= 2'b00;
+        beat_seen[{join_parity, join_column, 1'b0} +: 2] <= 2'b00;
       end
       if (pop && !head_weight) begin
-        beat_seen[head_tag[3]][head_tag[2:0]][head_beat] <= 1'b1;
+        beat_seen[{head_tag[3:0], head_beat}] <= 1'b1;
       end
     end
   end
 
   always_comb begin
-    for (int parity = 0; parity < 2; parity++) begin
-      for (int column = 0; column < 8; column++) begin
-        feature_ready[parity][column] = beat_seen[parity][column][0]
-                                        & (beat_seen[parity][column][1] | ~feature_two_beats);
-      end
+    for (int slot = 0; slot < 16; slot++) begin
+      feature_ready[slot] = beat_seen[2*slot] & (beat_seen[2*slot+1] | ~feature_two_beats);
     end
   end
 
   // WEIGHT ARRIVAL
-  // Weight beats come in beat order, so beat 0 marks the start of a new layer's weights.
+  // Weight beats arrive in beat order and beat 0 restarts the count for a new layer.
   always_ff @(posedge clk) begin
     if (rst) begin
       weight_beats <= '0;
@@ -127,7 +124,7 @@ module pca_cluster_tiles (
   end
 
   // FEATURE TILES
-  logic [1:0][63:0] tile_data;
+  logic [63:0] tile_data [2];
   logic load_parity_d1;
   logic load_parity_d2;
 
@@ -172,7 +169,7 @@ module pca_cluster_tiles (
       assert (!(tile_write[0] && load_read && !load_parity));
       assert (!(tile_write[1] && load_read && load_parity));
       assert (!(weight_write && (weight_read || computing)));
-      assert (!(pop && !head_weight && beat_seen[head_tag[3]][head_tag[2:0]][head_beat]));
+      assert (!(pop && !head_weight && beat_seen[{head_tag[3:0], head_beat}]));
     end
   end
 

@@ -64,7 +64,7 @@ module pca_cluster_writeback #(
     end
   end
 
-  // The free slot at the tail is written on every push, so its enables do not wait for the extend compare.
+  // The tail slot is free and is written on every push to keep its enables clear of the extend compare.
   always_ff @(posedge clk) begin
     if (queue_push) begin
       entry_centroid[tail] <= queue_centroid;
@@ -123,7 +123,7 @@ module pca_cluster_writeback #(
     end
   end
 
-  // Vectors are handed out in real-item order, so a FIFO maps each real item to its vector.
+  // Vectors are handed out in real-item order and a FIFO maps each real item to its vector.
   logic [3:0] order_vector [16];
   logic [3:0] order_head;
   logic [3:0] order_tail;
@@ -250,26 +250,24 @@ module pca_cluster_writeback #(
 
   // BEAT ASSEMBLY
   typedef struct packed {
-    logic valid;
     logic half;
     logic [8:0] centroid;
     logic [4:0] slot;
     logic [1:0] beat;
   } read_stage_t;
 
+  logic [2:1] read_valid;
   read_stage_t read_d1;
   read_stage_t read_d2;
   logic [63:0] low_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_d1.valid <= 1'b0;
-      read_d2.valid <= 1'b0;
+      read_valid <= '0;
       wb_valid <= 1'b0;
     end else begin
-      read_d1.valid <= read_issue;
-      read_d2.valid <= read_d1.valid;
-      wb_valid <= read_d2.valid & read_d2.half;
+      read_valid <= {read_valid[1], read_issue};
+      wb_valid <= read_valid[2] & read_d2.half;
     end
   end
 
@@ -278,14 +276,11 @@ module pca_cluster_writeback #(
     read_d1.centroid <= item_centroid;
     read_d1.slot <= item_slot;
     read_d1.beat <= item_beat;
-    read_d2.half <= read_d1.half;
-    read_d2.centroid <= read_d1.centroid;
-    read_d2.slot <= read_d1.slot;
-    read_d2.beat <= read_d1.beat;
-    if (read_d2.valid && !read_d2.half) begin
+    read_d2 <= read_d1;
+    if (read_valid[2] && !read_d2.half) begin
       low_word <= buffer_data;
     end
-    if (read_d2.valid && read_d2.half) begin
+    if (read_valid[2] && read_d2.half) begin
       wb_data <= {buffer_data, low_word};
       wb_centroid <= read_d2.centroid;
       wb_slot <= read_d2.slot;
@@ -293,7 +288,7 @@ module pca_cluster_writeback #(
     end
   end
 
-  assign idle = !active && count == '0 && !read_d1.valid && !read_d2.valid && !wb_valid;
+  assign idle = !active && count == '0 && read_valid == 2'b00 && !wb_valid;
 
   // CHANNEL CHECKS
   always_ff @(posedge clk) begin

@@ -68,8 +68,8 @@ module pca_top (
   // TEST
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [75:0]  scan_in,
+  output logic [75:0]  scan_out
 );
 
   // RESETS
@@ -586,7 +586,7 @@ module pca_top (
   end
 
   // CLUSTERS
-  logic [3:0][7:0]   raw_scan_out;
+  logic [3:0][11:0]  raw_scan_out;
   logic [3:0]        raw_work_credit;
   logic [3:0]        raw_fetch_req_valid;
   logic [3:0][10:0]  raw_fetch_req_index;
@@ -604,7 +604,7 @@ module pca_top (
     .rst_n            (cluster_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[15:8]),
+    .scan_in          (scan_in[39:28]),
     .scan_out         (raw_scan_out[0]),
     .cfg_c_in         (c_in),
     .cfg_c_out        (c_out),
@@ -639,7 +639,7 @@ module pca_top (
     .rst_n            (cluster_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[23:16]),
+    .scan_in          (scan_in[51:40]),
     .scan_out         (raw_scan_out[1]),
     .cfg_c_in         (c_in),
     .cfg_c_out        (c_out),
@@ -674,7 +674,7 @@ module pca_top (
     .rst_n            (cluster_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[31:24]),
+    .scan_in          (scan_in[63:52]),
     .scan_out         (raw_scan_out[2]),
     .cfg_c_in         (c_in),
     .cfg_c_out        (c_out),
@@ -709,7 +709,7 @@ module pca_top (
     .rst_n            (cluster_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[39:32]),
+    .scan_in          (scan_in[75:64]),
     .scan_out         (raw_scan_out[3]),
     .cfg_c_in         (c_in),
     .cfg_c_out        (c_out),
@@ -742,7 +742,7 @@ module pca_top (
   // ISOLATION AND BOUNDARY REGISTERS
   // Cluster outputs go to X when VDDS drops, so each passes a clamp before it reaches a top flop.
   // Scan outputs leave the die through the clamps without a flop.
-  logic [3:0][7:0]   clamped_scan_out;
+  logic [3:0][11:0]  clamped_scan_out;
   logic [3:0]        clamped_work_credit;
   logic [3:0]        clamped_fetch_req_valid;
   logic [3:0][10:0]  clamped_fetch_req_index;
@@ -756,7 +756,7 @@ module pca_top (
 
   for (genvar cluster = 0; cluster < 4; cluster++) begin : g_boundary
     isolation_clamp #(
-      .WIDTH (174)
+      .WIDTH (178)
     ) u_clamp (
       .isolate  (cluster_isolate),
       .data_in  ({raw_scan_out[cluster], raw_work_credit[cluster], raw_fetch_req_valid[cluster],
@@ -769,7 +769,7 @@ module pca_top (
                   clamped_wb_data[cluster]})
     );
 
-    assign scan_out[8 + 8 * cluster +: 8] = clamped_scan_out[cluster];
+    assign scan_out[28 + 12 * cluster +: 12] = clamped_scan_out[cluster];
 
     always_ff @(posedge clk) begin
       if (rst || chan_rst[cluster]) begin
@@ -803,7 +803,7 @@ module pca_top (
   // The top's own chains are stitched after synthesis, so their ports are tied off here.
   logic unused_inputs;
 
-  assign scan_out[7:0] = '0;
-  assign unused_inputs = ^{scan_in[7:0], cluster_idle};
+  assign scan_out[27:0] = '0;
+  assign unused_inputs = ^{scan_in[27:0], cluster_idle};
 
 endmodule

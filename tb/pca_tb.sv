@@ -38,11 +38,11 @@ module pca_tb;
   localparam logic [31:0] ATTR_MASK = 32'h0000_0F7F;
 
   // Interrupt bits
-  localparam int POINT_DONE = 0;
-  localparam int ENCODE_DONE = 1;
-  localparam int ENCODE_ABORTED = 2;
   localparam int POWER_DONE = 3;
-  localparam int AXI_ERROR = 4;
+  localparam logic [4:0] POINT_DONE_BIT = 5'b00001;
+  localparam logic [4:0] ENCODE_DONE_BIT = 5'b00010;
+  localparam logic [4:0] ENCODE_ABORTED_BIT = 5'b00100;
+  localparam logic [4:0] BOTH_DONE = 5'b00011;
 
   // Power states
   localparam int OFF = 0;
@@ -171,8 +171,8 @@ module pca_tb;
   logic irq;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [39:0] scan_in = '0;
-  logic [39:0] scan_out;
+  logic [75:0] scan_in = '0;
+  logic [75:0] scan_out;
 
   pca_top dut (.*);
 
@@ -710,10 +710,10 @@ module pca_tb;
         return;
       end
       do_collect_interrupts(status);
-      if (irq_rises == rises + 1 && status[4:0] == 5'b00001 && pending_at_rise[0] != 0) begin
+      if (irq_rises == rises + 1 && status[4:0] == POINT_DONE_BIT && pending_at_rise[0] != 0) begin
         complain($sformatf("point_done with %0d point-engine write bursts still waiting for B", pending_at_rise[0]));
       end
-      if (irq_rises == rises + 1 && status[4:0] == 5'b00010 && pending_at_rise[1] != 0) begin
+      if (irq_rises == rises + 1 && status[4:0] == ENCODE_DONE_BIT && pending_at_rise[1] != 0) begin
         complain($sformatf("encode_done with %0d output write bursts still waiting for B", pending_at_rise[1]));
       end
       rises = irq_rises;
@@ -831,9 +831,23 @@ module pca_tb;
       do_max_pool(slot, number);
     end
     do_start_encode(slot, number, copy);
-    do_wait_interrupts(5'b00010, limit, "encode");
+    do_wait_interrupts(ENCODE_DONE_BIT, limit, "encode");
     do_check_image(slot, number == 0 ? "outputs0" : "outputs1", copy);
     do_check_encode_counters(slot, number, port_cycles, perf_cycles);
+  endtask
+
+  // A sampling iteration over N points takes at most N/2 + 14 cycles
+  task automatic check_sample_cycles(input int slot);
+    logic [31:0] cycles;
+    longint iterations;
+    longint bound;
+    iterations = longint'(frame(slot, CENTROIDS)) - 1;
+    bound = iterations * ((frame(slot, POINTS) + 1) / 2 + 14);
+    read_reg(PERF_SAMPLE_CYCLES, cycles);
+    if (longint'(cycles) > bound || longint'(cycles) < iterations * (frame(slot, POINTS) / 2)) begin
+      complain($sformatf("PERF_SAMPLE_CYCLES %0d for %0d iterations over %0d points, bound %0d", cycles, iterations,
+                         frame(slot, POINTS), bound));
+    end
   endtask
 
   // Job limits grow with the work, at twice the rate the design must reach
@@ -841,15 +855,16 @@ module pca_tb;
     longint work;
     work = 2 * longint'(frame(slot, CENTROIDS)) * (frame(slot, POINTS) / 2 + 14) + frame(slot, POINTS);
     do_start_load_sample(slot);
-    do_wait_interrupts(5'b00001, limit + work, "load and sample");
+    do_wait_interrupts(POINT_DONE_BIT, limit + work, "load and sample");
     do_check_image(slot, "centroids", 0);
+    check_sample_cycles(slot);
   endtask
 
   task automatic do_run_group(input int slot, input int number, input longint limit);
     longint work;
     work = 2 * longint'(layer(slot, number, LAYER_CENTROIDS)) * (frame(slot, POINTS) / 2 + 14);
     do_start_group(slot, number);
-    do_wait_interrupts(5'b00001, limit + work, "group");
+    do_wait_interrupts(POINT_DONE_BIT, limit + work, "group");
     do_check_image(slot, number == 0 ? "lists0" : "lists1", 0);
   endtask
 
@@ -1159,7 +1174,7 @@ module pca_tb;
     // Layer of frame f beside the load and sampling of frame f+1
     start_encode(0, 0, 0);
     start_load_sample(1);
-    wait_interrupts(5'b00011, 150000, "workload");
+    wait_interrupts(BOTH_DONE, 150000, "workload");
     check_image(1, "centroids", 0);
     check_image(0, "outputs0", 0);
     check_encode_counters(0, 0);
@@ -1207,7 +1222,7 @@ module pca_tb;
     expect_reg(CENTROID_COUNT, frame(0, CENTROIDS), 32'h3FF);
     expect_reg(GROUP_K, reference, 32'h3F);
     power_up();
-    wait_interrupts(5'b00001, 150000, "load and sample");
+    wait_interrupts(POINT_DONE_BIT, 150000, "load and sample");
     check_image(0, "centroids", 0);
     run_group(0, 0, 150000);
     run_group(0, 1, 150000);
@@ -1226,7 +1241,7 @@ module pca_tb;
     write_refused(ENCODE_CMD, 32'd1, "encode busy");
     expect_reg(ENCODE_SHAPE, shape(0, 0), 32'h001F_7F3F);
     expect_reg(OUTPUT_BASE, layer(0, 0, OUTPUT_ADDRESS), 32'hFFFF_FFF0);
-    wait_interrupts(5'b00010, 150000, "encode");
+    wait_interrupts(ENCODE_DONE_BIT, 150000, "encode");
     check_image(0, "outputs0", 0);
     check_encode_counters(0, 0);
 
@@ -1323,7 +1338,7 @@ module pca_tb;
     power_up();
     start_encode(0, 0, 0);
     start_load_sample(1);
-    wait_interrupts(5'b00011, 150000, "encode beside sampling");
+    wait_interrupts(BOTH_DONE, 150000, "encode beside sampling");
     check_image(1, "centroids", 0);
     check_image(0, "outputs0", 0);
     check_encode_counters(0, 0);
@@ -1466,7 +1481,7 @@ module pca_tb;
     end
     check_handshake_in_step(32'h3);
 
-    wait_interrupts(5'b00011, 300000, "jobs across the APB resets");
+    wait_interrupts(BOTH_DONE, 300000, "jobs across the APB resets");
     check_image(1, "centroids", 0);
     check_image(0, "outputs0", 0);
     check_encode_counters(0, 0);
@@ -1581,9 +1596,9 @@ module pca_tb;
     start_encode(0, 0, 1);
     wait_mid_traffic(300, 100000);
     write_reg(POWER_CTRL, 32'd0);
-    wait_interrupts(5'b00100, 100000, "encode abort");
+    wait_interrupts(ENCODE_ABORTED_BIT, 100000, "encode abort");
     encode_watch = 1'b0;
-    if (irq_seen[ENCODE_DONE]) begin
+    if ((irq_seen & ENCODE_DONE_BIT) != 0) begin
       complain("an aborted encode reported encode_done");
     end
     wait_power_state(DOWN, 100000);
@@ -1718,7 +1733,7 @@ module pca_tb;
     start_group(0, 1);
     write_refused(ENCODE_CMD, 32'd1, "clusters off");
     expect_reg(STATUS, {25'b0, 3'(OFF), 4'b0001}, 32'h0000_0073);
-    wait_interrupts(5'b00001, 150000, "group");
+    wait_interrupts(POINT_DONE_BIT, 150000, "group");
     check_image(0, "lists1", 0);
     if (u_memory.read_bursts[1] + u_memory.read_bursts[2] + u_memory.read_bursts[3] != reads) begin
       complain("memory was read for an encode while the clusters were off");
@@ -1750,11 +1765,11 @@ module pca_tb;
     u_memory.error_id = 0;
     start_load_sample(0);
     expect_axi_error("a read answered SLVERR");
-    wait_interrupts(5'b00001, 150000, "sampling with a read error");
+    wait_interrupts(POINT_DONE_BIT, 150000, "sampling with a read error");
     u_memory.write_error_id = 0;
     start_group(0, 1);
     expect_axi_error("a write answered SLVERR");
-    wait_interrupts(5'b00001, 150000, "group with a write error");
+    wait_interrupts(POINT_DONE_BIT, 150000, "group with a write error");
 
     // Test mode holds the rail request high whatever the sequencer holds
     test_mode = 1'b1;
