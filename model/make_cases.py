@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the testbench inputs and expected memory images into tests/cases/."""
 
 import os
 import random
@@ -176,6 +175,7 @@ def build(case, rng, points, centroid_count, layers, copies=1, point_offset=0, c
     upper = [rng.randrange(1 << 16) for _ in points]
     image = model.point_image(points, upper) + bytes(rng.randrange(256) for _ in range(8 * (len(points) % 2)))
     point_base = case.place(image, offset=point_offset) if points else 0
+    assert not points or model.read_points(case.memory, point_base, len(points)) == points
     cent_base = 0
     if centroid_count:
         centroids = model.farthest_point_sampling(points, centroid_count)
@@ -192,6 +192,7 @@ def build(case, rng, points, centroid_count, layers, copies=1, point_offset=0, c
             list_base = case.allocator.take(64 * len(lists))
             for address, record in model.list_images(lists, list_base).items():
                 case.memory.write(address, record)
+            assert model.read_lists(case.memory, list_base, len(lists), k) == lists
         else:
             flags |= GROUP
             search = layer["search"]
@@ -216,6 +217,7 @@ def build(case, rng, points, centroid_count, layers, copies=1, point_offset=0, c
             flags |= ENCODE
             c_in = layer["c_in"]
             c_out = layer["c_out"]
+            assert c_in in model.C_IN_VALUES and c_out in model.C_OUT_VALUES
             span = 1 + max(max(indices) for indices, _ in lists)
             if layer.get("pooled"):
                 flags |= POOLED
@@ -225,9 +227,12 @@ def build(case, rng, points, centroid_count, layers, copies=1, point_offset=0, c
             else:
                 features = random_vectors(rng, span, 32)
                 layer["feature_base"] = case.place(b"".join(model.feature_image(v) for v in features), align=32)
+                assert model.read_features(case.memory, layer["feature_base"], span, c_in) == [v[:c_in] for v in features]
             weights = random_vectors(rng, c_out, c_in)
-            layer["weight_base"] = case.place(model.weight_image(weights, c_in, c_out), align=16 if "weight_offset" not in layer else 0x1000,
+            layer["weight_base"] = case.place(model.weight_image(weights, c_in, c_out),
+                                              align=0x1000 if "weight_offset" in layer else 16,
                                               offset=layer.get("weight_offset", 0))
+            assert model.read_weights(case.memory, layer["weight_base"], c_in, c_out) == weights
             if "shift" not in layer:
                 layer["shift"] = best_shift(lists, features, weights, c_in, c_out)
             outputs = model.encode_layer(lists, features, weights, c_in, c_out, layer["shift"])

@@ -1,5 +1,3 @@
-"""Bit-exact reference model of the point-cloud accelerator."""
-
 BEAT_BYTES = 16
 RECORD_BYTES = 64
 FEATURE_STRIDE = 32
@@ -50,7 +48,7 @@ def farthest_point_sampling(points, centroid_count):
 
 
 def ball_query(search_set, centers, radius, k):
-    """Return (indices, count) per center; filling slots repeat slot 0."""
+    """Return (indices, count) per center, with filling slots repeating slot 0."""
     lists = []
     for center in centers:
         found = []
@@ -85,7 +83,7 @@ def encode_vector(weights, features, c_in, c_out, shift):
 
 
 def encode_layer(lists, features, weights, c_in, c_out, shift):
-    """Outputs[c][s]; filling slots copy slot 0 without being computed."""
+    """Outputs by centroid and slot. Filling slots copy slot 0 without being computed."""
     outputs = []
     for indices, count in lists:
         row = [encode_vector(weights, features[indices[s]], c_in, c_out, shift) for s in range(count)]
@@ -172,13 +170,6 @@ class Memory:
         assert address % BEAT_BYTES == 0
         for offset, beat in enumerate(beats_of(data)):
             self.beats[address + BEAT_BYTES * offset] = beat
-
-    def write_bytes(self, address, data):
-        for offset, byte in enumerate(data):
-            beat_address = (address + offset) & ~(BEAT_BYTES - 1)
-            shift = 8 * ((address + offset) % BEAT_BYTES)
-            beat = self.beats.get(beat_address, 0) & ~(0xFF << shift)
-            self.beats[beat_address] = beat | (byte << shift)
 
     def read_bytes(self, address, length):
         data = bytearray()
