@@ -204,8 +204,15 @@ module pca_centroid_store (
     return_final[1] <= read_count == read_last;
     return_final[2] <= return_final[1];
     return_final[3] <= return_final[2];
+    // The word is placed by a case and not by a variable part-select. Yosys
+    // writes that select out with a negative base, which Verilator gets wrong.
     if (return_stage[3]) begin
-      beat_data[32 * return_position[3][1:0] +: 32] <= returned_pair;
+      case (return_position[3][1:0])
+        2'd0: beat_data[31:0] <= returned_pair;
+        2'd1: beat_data[63:32] <= returned_pair;
+        2'd2: beat_data[95:64] <= returned_pair;
+        default: beat_data[127:96] <= returned_pair;
+      endcase
       beat_slot <= return_position[3][3:2];
       beat_commit <= return_final[3];
     end

@@ -50,10 +50,10 @@ module pca_distance_array (
   // SCAN TOKENS
   // Stage 1 is the memory read cycle, stage 3 sees the registered read data,
   // stage 8 holds the keys and stage 10 the lane winner.
-  logic [10:1] stage_valid;
-  token_t      token [1:10];
-  logic        issue_parity;
-  logic        lane_parity;
+  logic [10:1]   stage_valid;
+  token_t [10:1] token;
+  logic          issue_parity;
+  logic          lane_parity;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -291,16 +291,19 @@ module pca_distance_array (
   // never share a column, so they are merged and nine rows remain.
   function automatic logic [1:0][33:0] square(input logic [15:0] value);
     logic [15:0][33:0] rows;
+    logic [33:0]       row;
     logic [8:0][33:0]  merged;
     logic [5:0][33:0]  level1;
     logic [3:0][33:0]  level2;
     logic [2:0][33:0]  level3;
     rows = '0;
     for (int i = 0; i < 16; i++) begin
-      rows[i][2 * i] = value[i];
+      row = '0;
+      row[2 * i] = value[i];
       for (int j = i + 1; j < 16; j++) begin
-        rows[i][i + j + 1] = value[i] & value[j];
+        row[i + j + 1] = value[i] & value[j];
       end
+      rows[i] = row;
     end
     merged[0] = rows[0];
     merged[1] = rows[8];
@@ -339,21 +342,22 @@ module pca_distance_array (
   // A negative difference d is squared as its ones' complement a, and the
   // row s * (2a + 1) restores (a + 1) squared. This keeps the subtractor
   // stage free of a second subtractor and its select.
-  always_comb begin
-    logic        sign;
-    logic [15:0] ones;
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int axis = 0; axis < 3; axis++) begin
-        sign = difference[lane][axis][16];
-        ones = difference[lane][axis][15:0] ^ {16{sign}};
-        square_next[lane][axis][1:0] = square(ones);
-        square_next[lane][axis][2] = sign ? {17'd0, ones, 1'b1} : '0;
-      end
+  for (genvar lane = 0; lane < 2; lane++) begin : g_square
+    for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+      logic        sign;
+      logic [15:0] ones;
+
+      assign sign = difference[lane][axis][16];
+      assign ones = difference[lane][axis][15:0] ^ {16{sign}};
+      assign square_next[lane][axis][1:0] = square(ones);
+      assign square_next[lane][axis][2] = sign ? {17'd0, ones, 1'b1} : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    square_part <= square_next;
+    for (int lane = 0; lane < 2; lane++) begin
+      square_part[lane] <= square_next[lane];
+    end
   end
 
   always_comb begin
@@ -373,7 +377,9 @@ module pca_distance_array (
   end
 
   always_ff @(posedge clk) begin
-    sum_part <= sum_next;
+    for (int lane = 0; lane < 2; lane++) begin
+      sum_part[lane] <= sum_next[lane];
+    end
   end
 
   // The upper half is added for both carries and picked by the lower carry.
