@@ -127,8 +127,10 @@ model:
 # CI
 ci: ci-bench ci-flow ci-early
 
-# Bench and design checks, one signoff run with --only lock,design,bench a level
+# Bench, design and mutant checks, one signoff run a level
 ci-bench:
+	signoff run signoff/pca_cluster.toml --only lock,design,bench,mutants -j 8 --out build/signoff/pca_cluster.ci
+	signoff run signoff/pca_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/pca_top.ci
 
 ci-flow: place-pca_cluster check-floorplan-pca_cluster check-floorplan-bad
 

@@ -53,6 +53,7 @@ set pin_order {
 # PLACEMENT
 set place_density 0.60
 set place_options {-routability_driven}
+set legalize_options {}
 
 # SCAN CHAINS
 set scan_domains {clk}

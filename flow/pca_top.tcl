@@ -64,6 +64,10 @@ set bump_pad 16.0
 set place_density 0.60
 set place_options {}
 
+# Port buffers start on their pins, some of them over a cluster, and must
+# move off it by up to a cluster's height.
+set legalize_options {-max_displacement {150 150}}
+
 # SCAN CHAINS
 # The top's own chains lead the scan ports, those on clk first and then the
 # one on pclk. The clusters' chains follow and pass the top only through clamps.

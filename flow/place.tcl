@@ -126,7 +126,7 @@ restore_kept
 global_connect
 
 # LEGALIZATION
-detailed_placement
+detailed_placement {*}$legalize_options
 check_placement -verbose
 estimate_parasitics -placement
 
