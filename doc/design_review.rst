@@ -51,7 +51,7 @@ First round
        as new.
      - high
      - ``rst_n`` is also ARESETn. The interconnect and the bench's memory reset with it.
-     - ``test=reset_core``
+     - ``test=core_reset``
    * - R6
      - Power-down mid-frame strands write-back beats in the top, and the next frame completes the stale
        burst.
@@ -64,7 +64,7 @@ First round
      - medium
      - Core reset reaches the ``pclk`` side through a reset synchronizer. After its own reset the core
        takes only a request that rises after it has seen the request low.
-     - ``test=reset_across``
+     - ``test=reset_phases``
    * - R8
      - Scan shift toggles the sequencer: ``vdds_req`` drops and X reaches ``scan_out``.
      - medium
@@ -75,7 +75,7 @@ First round
        ``vdds_good``.
      - medium
      - The sequencer waits for synchronized ``vdds_good`` low before it reports OFF.
-     - ``test=power`` with a slow regulator
+     - ``test=power`` with a slow regulator (700 cycles down, 300 up)
    * - R10
      - The ``VDDS`` bumps over a cluster cannot hold a 1.6% share.
      - high
@@ -119,18 +119,19 @@ Second round
      - high
      - The sequencer drains bursts, reads and dispatch before dropping ``vdds_req``, and holds the top's
        cluster-facing buffers and credit counters in reset while the cluster reset is asserted.
-     - ``test=power`` (a frame at full speed after power-up)
+     - ``test=power`` (the encode after a power cycle within 2% of the cycles before it)
    * - S3
      - Encode reads lists before their write responses have returned, and gets stale lists.
      - high
      - A job reports done only after the B response of its last write.
-     - ``test=frame`` and ``test=backpressure``, with a memory that commits a write only when its B is sent
+     - ``test=coalesce`` starts each encode as soon as its lists are reported written, on a memory that
+       commits a write only when its B is sent, with B delayed by 300 to 700 cycles
    * - S4
      - A core reset breaks the regulator handshake, and the sequencer has no reset state.
      - medium
      - The sequencer resets to DOWN (``vdds_req`` low, clamped, clocks off, cluster reset) and accepts a
        power-up only after ``vdds_good`` was seen low through a synchronizer without reset.
-     - ``test=power`` (core reset in each state, slow regulator)
+     - ``test=power_reset`` (a core reset in each power state, slow regulator)
    * - S5
      - A second request of the same cluster for the same index merges into its own entry and gets no
        answer.
@@ -171,4 +172,81 @@ Departures from the plan
      - The retiming flops of S6 delay the fall of the AXI valids by two edges after ARESETn falls.
      - low
      - Kept and stated in the interface note. The interconnect is in reset at the same time.
-     - ``test=reset_core``
+     - ``test=core_reset``
+
+Review of the departures
+------------------------
+
+The departures above and the dispatch, batching and reset choices of the specification were reviewed
+by a reviewer who had no part in them, with the requirements, the plan and the specification only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - Centroid c on cluster c mod 4 loads the clusters unevenly: with 32 real neighbors on every fourth
+       centroid and 6 on the others, one cluster works 2,731 cycles per four centroids while the others
+       idle after 512, giving 37.5 MACs a cycle.
+     - high
+     - Each whole centroid goes to the cluster with the smallest backlog.
+     - ``test=workload`` (figure macs_per_cycle); an uneven-list run is not in the bench yet
+   * - V2
+     - AXI valids stay high for two edges after ARESETn falls. With an interconnect released after a
+       one-cycle reset, a stale request can be accepted that the block then forgets.
+     - high
+     - Open. The interface note states the lag and that ``rst_n`` is also the interconnect's reset.
+       Gating the port valids with the synchronizer's catch stage is the planned fix.
+     - ``test=core_reset`` checks the stated timing only
+   * - V3
+     - The throughput budget leaves out the load of the column registers and the output writes at the end
+       of each group.
+     - medium
+     - The next batch's column registers load behind the running batch's last group, so batches follow
+       without a gap at C_in 16 and above.
+     - ``test=workload`` (87.3 MACs a cycle)
+   * - V4
+     - Nothing stores the order of pending filling slots, so with 8 work credits write-back stalls intake.
+     - medium
+     - Filling slots leave the work buffer at once into the cluster's write-back order queue.
+     - ``test=workload``, ``test=frame``
+   * - V5
+     - At 8 columns the output buffer needs 17 of its 16 places.
+     - medium
+     - No change at 6 columns (13 places). A build with 8 columns would lose up to a third of a batch;
+       the specification limits ``COLUMNS`` to 7 for full rate.
+     - none at 8 columns
+   * - V6
+     - A list beat held back for lack of room blocks feature beats on the shared R channel.
+     - medium
+     - The dispatcher and the point engine always accept read data they asked for, so RREADY is low only
+       while a feature or weight beat waits for cluster credits, which drain on their own.
+     - ``test=backpressure``
+   * - V7
+     - A layer with C_out 64 cannot feed another encode, whose C_in is at most 32.
+     - low
+     - A layer that feeds another has C_out of at most 32. The interface note says so.
+     - ``test=frame`` (layer 0 16 to 32, pooled, then layer 1 32 to 64)
+   * - V8
+     - DRAIN does not wait for B responses, so a stale B could end the next job early.
+     - low
+     - None needed: the count of outstanding bursts spans jobs and is cleared only by the core reset, so a
+       late B keeps the next job open until it arrives.
+     - ``test=power``
+   * - V9
+     - The four write-back FIFOs of 8 beats cost about 7,800 cells.
+     - low
+     - Kept for now. The top's size is over its planned limit, and this is the first place to cut.
+     - synthesis run S2
+   * - W1
+     - A new job's first work item can reach a cluster before the job's first weight beat, and the
+       cluster then starts with the previous layer's weights.
+     - high
+     - The dispatcher sends a job's first item only after the weight broadcast has reached all four
+       clusters.
+     - ``test=frame`` (two layers with different weights)

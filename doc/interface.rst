@@ -191,7 +191,8 @@ C_out of 16, 32, 48 or 64.
 
 Layers. The block does not reduce the K outputs of a centroid. Software forms the next layer's
 input, one vector per rank, by max pooling over the K output vectors of each centroid, and writes it at
-that layer's FEATURE_BASE. It starts the next layer's encode only after that. The point engine and the
+that layer's FEATURE_BASE. It starts the next layer's encode only after that. Because a feature vector holds at
+most 32 bytes, a layer whose output feeds another encode has C_out of at most 32. The point engine and the
 encode engine run at the same time, so the next frame can load and sample while the clusters encode.
 Software must finish all grouping of a frame before it starts the next frame's LOAD_SAMPLE, because the
 load overwrites the coordinates.

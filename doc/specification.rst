@@ -105,9 +105,12 @@ Encode path
 
 The encode job first loads the weights. Each weight beat goes to all four clusters, which takes two
 memory writes a beat, so the load takes 2 x C_in x C_out / 16 cycles (256 cycles at 32 x 64). The
-dispatcher then reads each centroid's list and sends its K slots, in slot order, to one cluster.
-Centroid c goes to cluster c mod 4, and the four clusters are served at the same time, each waiting only
-on its own credits. Keeping a centroid on one cluster lets that cluster copy slot
+dispatcher reads the lists ahead into an 8-beat queue while the weights load, but sends a job's first
+slot only after the weight broadcast has reached all four clusters, because a cluster has no other sign
+that a new layer has begun. Each centroid's K slots then go, in slot order, to one cluster: the one with
+the fewest real slots dealt to it and not yet requested, with ties to the lowest number. The count is
+taken from the clusters' feature requests, so a dense centroid weighs more than a sparse one. The four
+clusters are served at the same time, each waiting only on its own credits. Keeping a centroid on one cluster lets that cluster copy slot
 0's output into the filling slots.
 
 Each real slot makes one feature request. The table merges requests of different clusters for the same
@@ -149,7 +152,9 @@ bytes.
 The accumulators stay in the columns for a whole group, so no partial sum is ever spilled. The 128x64
 memory that the requirements call the partial-sum buffer therefore holds requantized outputs (16 vectors
 of 64 bytes) between the columns and the write-back port. A batch of six vectors, the previous batch
-waiting for write-back, and one slot 0 copy need 13 of its 16 places.
+waiting for write-back, and one slot 0 copy need 13 of its 16 places. In general a batch needs 2 x ``COLUMNS`` + 1 places, so
+the columns run at full rate up to ``COLUMNS`` = 7. At 8 a batch can wait for the write-back of the
+previous centroid's filling slots.
 
 Write-back follows the order in which slots arrived. A real slot's vector goes out once its batch is
 done. A filling slot is written from slot 0's vector, which stays in the buffer until the centroid's last

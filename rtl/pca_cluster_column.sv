@@ -16,8 +16,11 @@ module pca_cluster_column (
   logic [255:0] features;
 
   always_ff @(posedge clk) begin
-    if (load_enable) begin
-      features[64*load_word +: 64] <= load_data;
+    // Constant word selects, because Yosys turns a variable one into a shift by a negative amount
+    for (int word = 0; word < 4; word++) begin
+      if (load_enable && load_word == 2'(word)) begin
+        features[64*word +: 64] <= load_data;
+      end
     end
   end
 

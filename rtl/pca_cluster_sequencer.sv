@@ -195,8 +195,10 @@ module pca_cluster_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_grant) begin
-      vector_set[{load_parity, alloc_count[2:0], 2'b00} +: 4] <= alloc_vector;
+    for (int place = 0; place < 16; place++) begin
+      if (alloc_grant && {load_parity, alloc_count[2:0]} == 4'(place)) begin
+        vector_set[4*place +: 4] <= alloc_vector;
+      end
     end
   end
 

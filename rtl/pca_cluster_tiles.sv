@@ -98,8 +98,10 @@ module pca_cluster_tiles (
     if (rst) begin
       beat_seen <= '0;
     end else begin
-      if (join_valid) begin
-        beat_seen[{join_parity, join_column, 1'b0} +: 2] <= 2'b00;
+      for (int slot = 0; slot < 16; slot++) begin
+        if (join_valid && {join_parity, join_column} == 4'(slot)) begin
+          beat_seen[2*slot +: 2] <= 2'b00;
+        end
       end
       if (pop && !head_weight) begin
         beat_seen[{head_tag[3:0], head_beat}] <= 1'b1;

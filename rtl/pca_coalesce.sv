@@ -12,6 +12,7 @@ module pca_coalesce (
   input  logic             encode_abort,
   input  logic [3:0]       chan_rst,
   input  logic             weight_load_start,
+  output logic             weights_delivered,
 
   input  logic [3:0]       fetch_req_valid,
   input  logic [3:0][10:0] fetch_req_index,
@@ -418,6 +419,9 @@ module pca_coalesce (
   logic [7:0]  burst_beats;
   logic        weight_issue;
   logic        weight_busy;
+  logic [7:0]  weight_total;
+
+  assign weight_total = c_in * c_out[6:4];
 
   // Split bursts at 4 KB pages because the weight base is only 16-byte aligned
   assign page_room = 9'd256 - {1'b0, weight_address[11:4]};
@@ -451,7 +455,7 @@ module pca_coalesce (
       rd2_ar_valid <= 1'b0;
     end else begin
       if (weight_load_start) begin
-        weight_to_issue <= c_in * c_out[6:4];
+        weight_to_issue <= weight_total;
         weight_requested <= '0;
         weight_received <= '0;
         weight_cancelled <= 1'b0;
@@ -489,6 +493,30 @@ module pca_coalesce (
     if (weight_issue) begin
       rd2_ar_addr <= weight_address;
       rd2_ar_len <= weight_burst - 8'd1;
+    end
+  end
+
+  // WEIGHT DELIVERY
+  // A beat counts only when it leaves for all four clusters at once. The
+  // pulse follows the last beat, and an aborted load never gives one.
+  logic [7:0] weight_unsent;
+  logic       weight_delivery;
+
+  assign weight_delivery = hold_weight && send == 4'b1111;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weight_unsent <= '0;
+      weights_delivered <= 1'b0;
+    end else begin
+      weights_delivered <= weight_delivery && weight_unsent == 8'd1;
+      if (weight_load_start) begin
+        weight_unsent <= weight_total;
+      end else if (encode_abort) begin
+        weight_unsent <= '0;
+      end else if (weight_delivery && weight_unsent != 8'd0) begin
+        weight_unsent <= weight_unsent - 8'd1;
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module pca_dispatch (
   input  logic         encode_abort,
   input  logic [3:0]   chan_rst,
   output logic         weight_load_start,
+  input  logic         weights_delivered,
 
   output logic         rd1_ar_valid,
   output logic [31:0]  rd1_ar_addr,
@@ -27,6 +28,8 @@ module pca_dispatch (
   output logic [10:0]  work_index,
   output logic         work_fill,
   input  logic [3:0]   work_credit,
+
+  input  logic [3:0]   fetch_req_valid,
 
   input  logic         vectors_written,
   input  logic         b_outstanding_zero,
@@ -78,79 +81,71 @@ module pca_dispatch (
   assign last_beat = last_slot[4:3];
   assign unused_k = encode_k[5];
 
-  // LANES
-  logic [3:0]           read_request;
-  logic [3:0][31:0]     read_address;
-  logic [3:0]           read_grant;
-  logic [3:0]           beat_valid;
-  logic [7:0][11:0]     beat_slots;
-  logic [3:0]           item_ready;
-  logic [3:0][8:0]      item_centroid;
-  logic [3:0][4:0]      item_slot;
-  logic [3:0][10:0]     item_index;
-  logic [3:0]           item_fill;
-  logic [3:0]           item_grant;
-  logic [3:0]           lane_done;
+  // WEIGHT GATE
+  // Hold every work item until the coalescing table has passed the last
+  // weight beat to all four clusters. A cluster starts its first batch on a
+  // beat count alone and would otherwise run an early item with the previous
+  // layer's weights.
+  logic weights_loaded;
+  logic dealing;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    pca_dispatch_lane u_lane (
-      .clk            (clk),
-      .rst            (rst),
-      .lane           (2'(lane)),
-      .start          (job_start),
-      .active         (encode_busy),
-      .chan_rst       (chan_rst[lane]),
-      .centroid_count (encode_centroids),
-      .last_slot      (last_slot),
-      .last_beat      (last_beat),
-      .list_base      (encode_list_base[31:6]),
-      .read_request   (read_request[lane]),
-      .read_address   (read_address[lane]),
-      .read_grant     (read_grant[lane]),
-      .beat_valid     (beat_valid[lane]),
-      .beat_slots     (beat_slots),
-      .item_ready     (item_ready[lane]),
-      .item_centroid  (item_centroid[lane]),
-      .item_slot      (item_slot[lane]),
-      .item_index     (item_index[lane]),
-      .item_fill      (item_fill[lane]),
-      .item_grant     (item_grant[lane]),
-      .work_credit    (work_credit[lane]),
-      .done           (lane_done[lane])
-    );
+  always_ff @(posedge clk) begin
+    if (rst || job_start) begin
+      weights_loaded <= 1'b0;
+    end else if (weights_delivered) begin
+      weights_loaded <= 1'b1;
+    end
   end
 
-  // LIST READS
-  logic [1:0]      read_last;
-  logic [1:0]      read_choice;
-  logic            read_choice_valid;
-  logic [1:0]      read_candidate;
-  logic            read_load;
+  assign dealing = encode_busy && weights_loaded;
 
-  // Round-robin pick
-  always_comb begin
-    read_choice_valid = 1'b0;
-    read_choice = read_last;
-    read_candidate = read_last;
-    for (int step = 1; step <= 4; step++) begin
-      read_candidate = read_last + 2'(step);
-      if (!read_choice_valid && read_request[read_candidate]) begin
-        read_choice_valid = 1'b1;
-        read_choice = read_candidate;
+  // LIST READS
+  // Records are read ahead in centroid order into the list queue, and only
+  // as far as the queue has room, so R is never back-pressured.
+  logic [9:0]  read_centroid;
+  logic [9:0]  following_centroid;
+  logic [25:0] read_record;
+  logic [1:0]  read_beat;
+  logic        read_open;
+  logic        read_load;
+  logic        list_room;
+
+  assign following_centroid = read_centroid + 10'd1;
+  assign read_load = encode_busy && read_open && list_room && (rd1_ar_valid == 1'b0 || rd1_ar_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_centroid <= '0;
+      read_beat <= '0;
+      read_open <= 1'b0;
+    end else if (job_start) begin
+      read_centroid <= '0;
+      read_beat <= '0;
+      read_open <= encode_centroids != 10'd0;
+    end else if (read_load) begin
+      if (read_beat == last_beat) begin
+        read_centroid <= following_centroid;
+        read_beat <= '0;
+        read_open <= following_centroid < encode_centroids;
+      end else begin
+        read_beat <= read_beat + 2'd1;
       end
     end
   end
 
-  assign read_load = read_choice_valid && (rd1_ar_valid == 1'b0 || rd1_ar_ready);
-  assign read_grant = {3'b000, read_load} << read_choice;
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      read_record <= encode_list_base[31:6];
+    end else if (read_load && read_beat == last_beat) begin
+      read_record <= read_record + 26'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rd1_ar_valid <= 1'b0;
-      read_last <= '0;
     end else if (read_load) begin
       rd1_ar_valid <= 1'b1;
-      read_last <= read_choice;
     end else if (rd1_ar_ready) begin
       rd1_ar_valid <= 1'b0;
     end
@@ -158,51 +153,88 @@ module pca_dispatch (
 
   always_ff @(posedge clk) begin
     if (read_load) begin
-      rd1_ar_addr <= read_address[read_choice];
+      rd1_ar_addr <= {read_record, read_beat, 4'b0000};
     end
   end
 
   assign rd1_ar_len = 8'd0;
 
-  // LIST BEATS
-  // Lanes reserve buffer space before they read, so R is never back-pressured.
+  // LIST QUEUE
   // After an abort, the reads still in flight, including one loaded in the
   // abort cycle itself, are counted off and dropped.
-  logic [7:0][1:0] order_lane;
-  logic [3:0]      order_write;
-  logic [3:0]      order_read;
-  logic [3:0]      order_count;
-  logic [4:0]      discard_count;
-  logic            beat_kept;
-  logic            unused_list_bits;
+  logic [7:0][7:0][11:0] list_slots;
+  logic [7:0][3:0]       list_real;       // real slots of the beat
+  logic [3:0]            list_issued;
+  logic [3:0]            list_arrived;
+  logic [3:0]            list_taken;
+  logic [3:0]            list_in_flight;
+  logic [3:0]            list_reserved;
+  logic [4:0]            discard_count;
+  logic                  beat_kept;
+  logic [1:0]            arrive_beat;
+  logic [1:0]            arrive_beat_next;
+  logic [7:0]            arrive_mask;     // slots of the arriving beat inside the record
+  logic [7:0][11:0]      arrive_slots;
+  logic [3:0]            arrive_real;
+  logic                  list_take;
+  logic                  unused_list_bits;
 
   assign rd1_r_ready = 1'b1;
-  assign order_count = order_write - order_read;
+  assign list_in_flight = list_issued - list_arrived;
+  assign list_reserved = list_issued - list_taken;
+  assign list_room = list_reserved != 4'd8;
   assign beat_kept = rd1_r_valid && discard_count == 5'd0;
-  assign beat_valid = {3'b000, beat_kept} << order_lane[order_read[2:0]];
 
-  // Fill flag and index of each slot
+  // Fill flag and index of each slot, and the real slots among the first K
   always_comb begin
+    arrive_real = '0;
     for (int slot = 0; slot < 8; slot++) begin
-      beat_slots[slot] = {rd1_r_data[16 * slot + 15], rd1_r_data[16 * slot +: 11]};
+      arrive_slots[slot] = {rd1_r_data[16 * slot + 15], rd1_r_data[16 * slot +: 11]};
+      if (!arrive_slots[slot][11] && arrive_mask[slot]) begin
+        arrive_real = arrive_real + 4'd1;
+      end
     end
+  end
+
+  always_comb begin
+    arrive_beat_next = arrive_beat;
+    if (job_start) begin
+      arrive_beat_next = '0;
+    end else if (beat_kept) begin
+      arrive_beat_next = (arrive_beat == last_beat) ? 2'd0 : arrive_beat + 2'd1;
+    end
+  end
+
+  // The slot mask is formed a cycle ahead to keep the compare with K off the R path
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrive_beat <= '0;
+    end else begin
+      arrive_beat <= arrive_beat_next;
+    end
+    arrive_mask <= (arrive_beat_next == last_beat) ? 8'((9'd2 << last_slot[2:0]) - 9'd1) : 8'hFF;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_write <= '0;
-      order_read <= '0;
+      list_issued <= '0;
+      list_arrived <= '0;
+      list_taken <= '0;
       discard_count <= '0;
     end else if (encode_abort) begin
-      order_write <= '0;
-      order_read <= '0;
-      discard_count <= discard_count + {1'b0, order_count} + {4'b0000, read_load} - {4'b0000, rd1_r_valid};
+      list_issued <= '0;
+      list_arrived <= '0;
+      list_taken <= '0;
+      discard_count <= discard_count + {1'b0, list_in_flight} + {4'b0000, read_load} - {4'b0000, rd1_r_valid};
     end else begin
       if (read_load) begin
-        order_write <= order_write + 4'd1;
+        list_issued <= list_issued + 4'd1;
       end
       if (beat_kept) begin
-        order_read <= order_read + 4'd1;
+        list_arrived <= list_arrived + 4'd1;
+      end
+      if (list_take) begin
+        list_taken <= list_taken + 4'd1;
       end
       if (rd1_r_valid && discard_count != 5'd0) begin
         discard_count <= discard_count - 5'd1;
@@ -211,8 +243,132 @@ module pca_dispatch (
   end
 
   always_ff @(posedge clk) begin
-    if (read_load) begin
-      order_lane[order_write[2:0]] <= read_choice;
+    if (beat_kept) begin
+      list_slots[list_arrived[2:0]] <= arrive_slots;
+      list_real[list_arrived[2:0]] <= arrive_real;
+    end
+  end
+
+  // LANES
+  logic [3:0]       beat_valid;
+  logic [1:0]       beat_number;
+  logic [8:0]       beat_centroid;
+  logic [7:0][11:0] beat_slots;
+  logic [3:0]       item_ready;
+  logic [3:0][8:0]  item_centroid;
+  logic [3:0][4:0]  item_slot;
+  logic [3:0][10:0] item_index;
+  logic [3:0]       item_fill;
+  logic [3:0]       item_grant;
+  logic [3:0]       lane_empty;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    pca_dispatch_lane u_lane (
+      .clk            (clk),
+      .rst            (rst),
+      .start          (job_start),
+      .active         (dealing),
+      .chan_rst       (chan_rst[lane]),
+      .last_slot      (last_slot),
+      .beat_valid     (beat_valid[lane]),
+      .beat_number    (beat_number),
+      .beat_centroid  (beat_centroid),
+      .beat_slots     (beat_slots),
+      .item_ready     (item_ready[lane]),
+      .item_centroid  (item_centroid[lane]),
+      .item_slot      (item_slot[lane]),
+      .item_index     (item_index[lane]),
+      .item_fill      (item_fill[lane]),
+      .item_grant     (item_grant[lane]),
+      .work_credit    (work_credit[lane]),
+      .empty          (lane_empty[lane])
+    );
+  end
+
+  // BACKLOG
+  // Real items dealt to a cluster and not yet taken into one of its batches.
+  // Each fetch request of the cluster stands for one real item taken.
+  logic [3:0][5:0] backlog;
+
+  for (genvar cluster = 0; cluster < 4; cluster++) begin : g_backlog
+    always_ff @(posedge clk) begin
+      if (rst || job_start || encode_abort) begin
+        backlog[cluster] <= '0;
+      end else begin
+        backlog[cluster] <= backlog[cluster] + (beat_valid[cluster] ? {2'b00, list_real[list_taken[2:0]]} : 6'd0)
+                            - {5'b0, fetch_req_valid[cluster]};
+      end
+    end
+  end
+
+  // CLUSTER CHOICE
+  // Six compares side by side keep the pick to one stage. The choice lags
+  // the counts by a cycle, so no record is dealt in the cycle after a beat moves.
+  logic [3:0][3:0] preferred;            // preferred[a][b]: a is taken before b
+  logic [3:0]      least;
+  logic [1:0]      choice;
+  logic            choice_fresh;
+
+  always_comb begin
+    preferred = '0;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        preferred[first][second] = backlog[first] <= backlog[second];
+        preferred[second][first] = !preferred[first][second];
+      end
+    end
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      least[cluster] = &(preferred[cluster] | (4'b0001 << cluster));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || job_start) begin
+      choice <= '0;
+      choice_fresh <= 1'b0;
+    end else begin
+      choice <= {least[3] | least[2], least[3] | least[1]};
+      choice_fresh <= !list_take;
+    end
+  end
+
+  // DEALING
+  // A record is dealt only when the chosen cluster's lane has sent its
+  // previous record, so that the choice sees the batches taken meanwhile.
+  // The later beats of the record follow into the same lane.
+  logic [8:0] deal_centroid;
+  logic [1:0] deal_beat;
+  logic [1:0] deal_lane;
+  logic [1:0] deal_target;
+  logic       deal_first;
+  logic       deal_ready;
+
+  assign deal_first = deal_beat == 2'd0;
+  assign deal_lane = deal_first ? choice : deal_target;
+  assign deal_ready = deal_first ? choice_fresh && lane_empty[choice] : 1'b1;
+  assign list_take = encode_busy && list_arrived != list_taken && deal_ready;
+  assign beat_valid = {3'b000, list_take} << deal_lane;
+  assign beat_number = deal_beat;
+  assign beat_centroid = deal_centroid;
+  assign beat_slots = list_slots[list_taken[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst || job_start) begin
+      deal_centroid <= '0;
+      deal_beat <= '0;
+    end else if (list_take) begin
+      if (deal_beat == last_beat) begin
+        deal_centroid <= deal_centroid + 9'd1;
+        deal_beat <= '0;
+      end else begin
+        deal_beat <= deal_beat + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_take && deal_first) begin
+      deal_target <= choice;
     end
   end
 
@@ -261,8 +417,8 @@ module pca_dispatch (
 
   // COMPLETION
   // Every slot, filling or not, comes back as one output vector, so the job is
-  // over when the lanes are empty and the write engine has taken as many
-  // vectors as were dealt and holds no open B response.
+  // over when every record has been dealt and sent, and the write engine has
+  // taken as many vectors as were dealt and holds no open B response.
   logic [14:0] vectors_pending;
 
   // Dealt but not yet written
@@ -282,7 +438,8 @@ module pca_dispatch (
     if (rst) begin
       drained <= 1'b0;
     end else begin
-      drained <= encode_busy && lane_done == 4'b1111 && vectors_pending == 15'd0;
+      drained <= encode_busy && !read_open && list_reserved == 4'd0 && lane_empty == 4'b1111
+                 && vectors_pending == 15'd0;
     end
   end
 
@@ -293,7 +450,7 @@ module pca_dispatch (
     if (rst) begin
       dispatch_idle <= 1'b1;
     end else begin
-      dispatch_idle <= !encode_busy && order_count == 4'd0 && discard_count == 5'd0 && !rd1_ar_valid;
+      dispatch_idle <= !encode_busy && list_in_flight == 4'd0 && discard_count == 5'd0 && !rd1_ar_valid;
     end
   end
 
@@ -305,8 +462,12 @@ module pca_dispatch (
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(vectors_written && encode_busy && vectors_pending == 15'd0 && !item_choice_valid));
-      assert (!rd1_r_valid || order_count != 4'd0 || discard_count != 5'd0);
-      assert (order_count <= 4'd8);
+      assert (!rd1_r_valid || list_in_flight != 4'd0 || discard_count != 5'd0);
+      assert (list_reserved <= 4'd8);
+      assert ($onehot(least));
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        assert (backlog[cluster] <= 6'd40);
+      end
     end
   end
 

@@ -340,6 +340,7 @@ module pca_top (
 
   // DISPATCHER
   logic         weight_load_start;
+  logic         weights_delivered;
   logic         rd1_ar_valid;
   logic [31:0]  rd1_ar_addr;
   logic [7:0]   rd1_ar_len;
@@ -354,6 +355,7 @@ module pca_top (
   logic [10:0]  work_index;
   logic         work_fill;
   logic [3:0]   work_credit;
+  logic [3:0]   fetch_req_valid;
   logic         vector_issued;
   logic         b_outstanding_zero;
 
@@ -367,6 +369,7 @@ module pca_top (
     .encode_abort       (encode_abort),
     .chan_rst           (chan_rst),
     .weight_load_start  (weight_load_start),
+    .weights_delivered  (weights_delivered),
     .rd1_ar_valid       (rd1_ar_valid),
     .rd1_ar_addr        (rd1_ar_addr),
     .rd1_ar_len         (rd1_ar_len),
@@ -381,6 +384,7 @@ module pca_top (
     .work_index         (work_index),
     .work_fill          (work_fill),
     .work_credit        (work_credit),
+    .fetch_req_valid    (fetch_req_valid),
     .vectors_written    (vector_issued),
     .b_outstanding_zero (b_outstanding_zero),
     .encode_busy        (encode_busy),
@@ -407,7 +411,6 @@ module pca_top (
   logic [127:0]       rd3_r_data;
   logic               rd3_r_last;
   logic               rd3_r_ready;
-  logic [3:0]         fetch_req_valid;
   logic [3:0][10:0]   fetch_req_index;
   logic [3:0][6:0]    fetch_req_tag;
   logic [3:0]         fetch_req_credit;
@@ -429,6 +432,7 @@ module pca_top (
     .encode_abort        (encode_abort),
     .chan_rst            (chan_rst),
     .weight_load_start   (weight_load_start),
+    .weights_delivered   (weights_delivered),
     .fetch_req_valid     (fetch_req_valid),
     .fetch_req_index     (fetch_req_index),
     .fetch_req_tag       (fetch_req_tag),
@@ -587,6 +591,12 @@ module pca_top (
 
   // CLUSTERS
   logic [3:0][11:0]  raw_scan_out;
+
+  // The cluster chains cross the die to the test pins. Outside shift they are held
+  // at zero by scan_en, so the long wires stay still and functional timing drops them.
+  logic [47:0] cluster_scan_in;
+
+  assign cluster_scan_in = scan_in[75:28] & {48{scan_en}};
   logic [3:0]        raw_work_credit;
   logic [3:0]        raw_fetch_req_valid;
   logic [3:0][10:0]  raw_fetch_req_index;
@@ -604,7 +614,7 @@ module pca_top (
     .rst_n            (cluster_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[39:28]),
+    .scan_in          (cluster_scan_in[11:0]),
     .scan_out         (raw_scan_out[0]),
     .cfg_c_in         (c_in),
     .cfg_c_out        (c_out),
@@ -639,7 +649,7 @@ module pca_top (
     .rst_n            (cluster_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[51:40]),
+    .scan_in          (cluster_scan_in[23:12]),
     .scan_out         (raw_scan_out[1]),
     .cfg_c_in         (c_in),
     .cfg_c_out        (c_out),
@@ -674,7 +684,7 @@ module pca_top (
     .rst_n            (cluster_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[63:52]),
+    .scan_in          (cluster_scan_in[35:24]),
     .scan_out         (raw_scan_out[2]),
     .cfg_c_in         (c_in),
     .cfg_c_out        (c_out),
@@ -709,7 +719,7 @@ module pca_top (
     .rst_n            (cluster_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[75:64]),
+    .scan_in          (cluster_scan_in[47:36]),
     .scan_out         (raw_scan_out[3]),
     .cfg_c_in         (c_in),
     .cfg_c_out        (c_out),
@@ -769,7 +779,7 @@ module pca_top (
                   clamped_wb_data[cluster]})
     );
 
-    assign scan_out[28 + 12 * cluster +: 12] = clamped_scan_out[cluster];
+    assign scan_out[28 + 12 * cluster +: 12] = clamped_scan_out[cluster] & {12{scan_en}};
 
     always_ff @(posedge clk) begin
       if (rst || chan_rst[cluster]) begin
