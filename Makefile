@@ -116,6 +116,15 @@ check-floorplan-bad:
 	    { echo "check_floorplan missed the $$fault fault"; exit 1; }; done
 	@echo "check_floorplan failed on the bad floorplan, as it must"
 
+# PICTURES
+PYTHON_EXE ?= python3
+
+picture-%: build/%/place.odb
+	DATABASE=$< TABLE=build/$*/cells.tsv openroad -threads $(THREADS) -no_init -exit flow/cells.tcl > build/$*/logs/cells.log 2>&1 \
+	  || { tail -20 build/$*/logs/cells.log; exit 1; }
+	@mkdir -p runs
+	$(PYTHON_EXE) scripts/layout_picture.py build/$*/cells.tsv runs/$*_place.png
+
 # TOP
 top: place-pca_top check-floorplan-pca_top bumps-pca_top
 

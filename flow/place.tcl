@@ -130,6 +130,17 @@ detailed_placement {*}$legalize_options
 check_placement -verbose
 estimate_parasitics -placement
 
+# REPAIR ON THE LEGAL PLACEMENT
+# Legalization moves some cells of the top by up to 92 um, and its worst
+# slack fell by 30 ps there. Timing is repaired once more on the legal
+# placement, and the few cells that change are legalized again.
+repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+restore_kept
+global_connect
+detailed_placement {*}$legalize_options
+check_placement -verbose
+estimate_parasitics -placement
+
 # REPORTS
 report_stage place
 

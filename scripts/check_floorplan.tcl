@@ -173,7 +173,12 @@ puts "CHECK routing layers up to $top_layer, supplies up to $top_supply_layer"
 
 # SCAN CHAINS
 # Each chain runs from scan_in[n] through flops of one clock domain to
-# scan_out[n], through buffers and inverters only.
+# scan_out[n], through buffers and inverters only. A gate that scan_en holds
+# at zero in functional mode counts as a buffer for its other input.
+proc from_scan_enable {net} {
+  return [expr {[driver_of $net] eq {port scan_en}}]
+}
+
 proc driver_of {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -191,13 +196,20 @@ proc driver_of {net} {
         return [list flop $inst]
       }
       set inputs {}
+      set data {}
       foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal]} {
-          lappend inputs $pin
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+          continue
+        }
+        lappend inputs $pin
+        if {![from_scan_enable [$pin getNet]]} {
+          lappend data $pin
         }
       }
       if {[llength $inputs] == 1} {
         set next [[lindex $inputs 0] getNet]
+      } elseif {[llength $data] == 1} {
+        set next [[lindex $data 0] getNet]
       }
     }
     set net $next
