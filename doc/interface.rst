@@ -105,7 +105,7 @@ Ports
      - south
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 76, 76
+     - 77, 77
      - shift clocks
      - south
 
@@ -117,7 +117,7 @@ different IDs may interleave. A write burst starts only when all of its beats ar
 and ``m_axi_wvalid`` then stays high for the whole burst unless the interconnect stalls. An error
 response (RRESP or BRESP not OKAY) sets IRQ_STATUS.axi_error. The data is used as returned.
 
-Scan chains 0 to 26 are clocked by ``clk``, chain 27 by ``pclk``, and chains 28 + 12k to 39 + 12k run
+Scan chains 0 to 27 are clocked by ``clk``, chain 28 by ``pclk``, and chains 29 + 12k to 40 + 12k run
 through cluster k. No chain holds more than 600 flops.
 
 Stream pipe

@@ -225,10 +225,10 @@ def build(case, rng, points, centroid_count, layers, copies=1, point_offset=0, c
                 features = model.max_pool(previous["outputs"])
                 layer["feature_base"] = case.allocator.take(32 * len(features), align=32)
             else:
-                features = random_vectors(rng, span, 32)
+                features = random_vectors(rng, span, 32, *layer.get("feature_range", (-128, 127)))
                 layer["feature_base"] = case.place(b"".join(model.feature_image(v) for v in features), align=32)
                 assert model.read_features(case.memory, layer["feature_base"], span, c_in) == [v[:c_in] for v in features]
-            weights = random_vectors(rng, c_out, c_in)
+            weights = random_vectors(rng, c_out, c_in, *layer.get("weight_range", (-128, 127)))
             layer["weight_base"] = case.place(model.weight_image(weights, c_in, c_out),
                                               align=0x1000 if "weight_offset" in layer else 16,
                                               offset=layer.get("weight_offset", 0))
@@ -392,6 +392,13 @@ def make_all(folder):
     layers = frame_layers(points, 32, dict(centroids=32, k=16, mean=7, encode=False),
                           dict(centroids=12, k=8, mean=3, encode=False))
     build(case, rng, points, 32, layers)
+
+    # Small sums that pass the ReLU range unclamped at shift 0 and 2
+    case, rng = new("limits_small", 36)
+    lists = window_lists(rng, 16, 8, lambda c: rng.randint(1, 8), 64, 16, 3)
+    build(case, rng, [], 0, [
+        dict(lists=lists, k=8, c_in=16, c_out=64, shift=0, feature_range=(-3, 8), weight_range=(-2, 4)),
+        dict(lists=lists, k=8, c_in=32, c_out=32, shift=2, feature_range=(-6, 14), weight_range=(-3, 6))])
 
     os.makedirs(folder, exist_ok=True)
     for case in cases:

@@ -63,12 +63,34 @@ overflow and DRC are not measured before clock tree synthesis and routing, so th
      -
      - 70,985
      - 11,147
+   * - C4
+     - pca_cluster
+     - 37c9189
+     - placement
+     - -7.4
+     - -23.0
+     -
+     -
+     -
+     - 46,295
+     - 6,363
    * - T2
      - pca_top
-     - 37c9189 (76 scan ports, scan pins held by scan_en)
-     - see ``pca_top_place.txt``
+     - 37c9189 (76 scan ports, cluster scan pins held by scan_en)
+     - placement
+     - -49.1
+     - -3,469.5
      -
      -
+     -
+     - 79,301
+     - 12,358
+   * - T3
+     - pca_top
+     - T2's database, one more repair after legalization (outside make)
+     - placement
+     - -34.0
+     - -2,338.6
      -
      -
      -
@@ -97,5 +119,6 @@ Records:
 
 - ``cluster_trial.rst``: the cluster's first placements (C1 to C3), its size, the scan chain count and the
   outline.
-- ``top_trial.rst``: the top's grid, its first placements (T1, T2) and the scan port paths.
+- ``top_trial.rst``: the top's grid, its placements (T1 to T3) and the scan port paths.
+- ``pca_cluster_place.txt`` and ``pca_top_place.txt``: report excerpts of C4 and T2, with the pictures.
 - ``bench_yosys.rst``: why the mutation flow first failed with no mutant on, and the throughput changes.

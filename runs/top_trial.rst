@@ -1,5 +1,5 @@
-Top trial runs (T1, T2)
-=======================
+Top trial runs (T1 to T3)
+=========================
 
 The top was synthesized with the four clusters as macros from the placed cluster's abstract, then
 floorplanned, given its grid and placed with ``make place-pca_top`` (four to eight threads).
@@ -7,8 +7,9 @@ floorplanned, given its grid and placed with ``make place-pca_top`` (four to eig
 Size
 ----
 
-Synthesis gave 67,897 cells and 15,220 flops (15,122 on ``clk``, 92 on ``pclk``), against an estimate of
-18,000 cells and a planned limit of 36,000. The largest parts are the point engine (about 21,500 cells in
+Synthesis gave 67,897 cells and 15,220 flops for T1, and 75,835 cells and 16,814 flops for T2, whose
+dispatcher holds a whole list record per cluster. The estimate was 18,000 cells and the planned limit is
+36,000. The largest parts are the point engine (about 21,500 cells in
 a unit synthesis, 11,800 of them the distance array), the AXI engine (about 18,000, of which the four
 write-back FIFOs are 7,800) and the coalescing table (about 8,300). The size check of sign-off allows 1.5
 times the planned cells, so the top is over it. This stays open, and the write-back FIFOs and the
@@ -56,3 +57,51 @@ long wires still.
 
 Floorplan: the die is 466.67 x 312.12 um, the spine 119.88 um, the channel between the cluster pairs
 10.80 um and the flanks about 37.9 um.
+
+T2 (the current RTL, 76 scan ports) placed with WNS -49.1 ps and TNS -3,469.5 ps in ``func`` and
+``clusters_off``. The cluster scan pins no longer appear. Timing repair had reached -18.7 ps, and
+legalization, which moved cells up to 92 um, lost 30 ps of it. The three worst paths start at one flop:
+
+.. code-block:: text
+
+   u_axi.u_write.g_wb[0].u_wb_fifo.chan_rst_reg -> 10 buffers -> clamp B at 545-645 ps
+     -> clamp (90-100 ps) -> fetch_req_valid[2]_reg/D   slack -49.1 ps
+
+Synthesis merged the power sequencer's isolation register with an identical channel-reset register, so
+that flop drives all 712 clamp enables. One isolation register per cluster, placed by its clamps, is the
+fix in the RTL. It is not made yet.
+
+T3 repeated the timing repair after legalization on T2's database (outside make) and reached -34.0 ps,
+within the 44 ps allowed. ``flow/place.tcl`` now does this on every run, but no make run has used it yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Utilization of the core
+     - func WNS (ps)
+     - func TNS (ps)
+     - scan_shift WNS (ps)
+   * - T1
+     - 70,985
+     - 63.6%
+     - -307.5
+     - -7,390
+     -
+   * - T2
+     - 79,301
+     - 64.8%
+     - -49.1
+     - -3,469.5
+     - -43.2
+   * - T3
+     -
+     -
+     - -34.0
+     - -2,338.6
+     -
+
+In ``scan_shift``, ``rst_n`` passes the bypassed reset synchronizers to every flop and misses its 888 ps
+bound by 43.2 ps. T2 also had 27 own chains of 619 to 620 flops for 16,716 flops, so the top now has 29
+own scan chains (77 scan ports). Neither has been rerun.

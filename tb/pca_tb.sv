@@ -171,8 +171,8 @@ module pca_tb;
   logic irq;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [75:0] scan_in = '0;
-  logic [75:0] scan_out;
+  logic [76:0] scan_in = '0;
+  logic [76:0] scan_out;
 
   pca_top dut (.*);
 
@@ -1301,6 +1301,10 @@ module pca_tb;
     // Every point a centroid
     load_case(0, "limits_wide");
     run_frame(0, 2);
+
+    // Unclamped small sums
+    load_case(1, "limits_small");
+    run_frame(1, 2);
   endtask
 
   task automatic test_coalesce();
@@ -1727,6 +1731,8 @@ module pca_tb;
     write_refused(ENCODE_CMD, 32'd1, "clusters off");
 
     // Point engine frame
+    // Every B is held for more than 2048 cycles, so a point_done raised ahead of its last B shows.
+    set_memory(85, 85, 8, 30, 2400, 2600);
     write_reg(IRQ_ENABLE, 32'h1);
     run_sampling(0, 150000);
     run_group(0, 0, 150000);
@@ -1738,6 +1744,7 @@ module pca_tb;
     if (u_memory.read_bursts[1] + u_memory.read_bursts[2] + u_memory.read_bursts[3] != reads) begin
       complain("memory was read for an encode while the clusters were off");
     end
+    set_memory(85, 85, 8, 30, 4, 30);
 
     // irq is the level of enabled status bits
     write_reg(IRQ_ENABLE, 32'h0);
