@@ -25,7 +25,8 @@ First round
      - high
      - An entry takes merges only until its first beat goes out. A hit on an answering entry gets an entry
        of its own or waits.
-     - Murphi pipeline model; bench run ``test=coalesce``; table assertions
+     - Murphi pipeline model (both race cycles); ``test=coalesce`` makes such races likely but cannot
+       place them on an exact cycle from the ports; table assertions
    * - R2
      - ``fetch_rsp`` has no flow control into 64-bit single-port tiles. A back-to-back weight load of 128
        beats needs 256 writes.
@@ -194,8 +195,9 @@ by a reviewer who had no part in them, with the requirements, the plan and the s
        centroid and 6 on the others, one cluster works 2,731 cycles per four centroids while the others
        idle after 512, giving 37.5 MACs a cycle.
      - high
-     - Each whole centroid goes to the cluster with the smallest backlog.
-     - ``test=workload`` (figure macs_per_cycle); an uneven-list run is not in the bench yet
+     - Each whole centroid goes to the cluster with the fewest real slots dealt and not yet requested.
+       A scratch run of the failing lists gave 88.9 MACs a cycle, against 37.0 before.
+     - ``test=workload`` (figure macs_per_cycle); the uneven lists are not in the bench yet
    * - V2
      - AXI valids stay high for two edges after ARESETn falls. With an interconnect released after a
        one-cycle reset, a stale request can be accepted that the block then forgets.
