@@ -1,4 +1,4 @@
-Cluster trial runs (C1 to C3)
+Cluster trial runs (C1 to C5)
 =============================
 
 The cluster went from synthesis to placement on its designed floorplan at the real clock in three runs.
@@ -82,7 +82,9 @@ of room before 54%.
      - -30.7
      -
 
-All three are within the 44 ps (5% of the period) allowed after placement. The worst paths in C1 ran
+C4 (RTL of 37c9189) gave 46,295 cells, 48.9% and -7.4 ps. C5 repeats it as the CI runs it, with one
+more timing repair after legalization, and meets timing (+0.3 ps, TNS 0). All are within the 44 ps (5%
+of the period) allowed after placement. The worst paths in C1 ran
 through the MAC accumulators, which is why the MAC pipeline got a third stage before C3.
 
 Not checked: hold, the clock tree, routing and IR drop.

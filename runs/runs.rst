@@ -74,6 +74,17 @@ overflow and DRC are not measured before clock tree synthesis and routing, so th
      -
      - 46,295
      - 6,363
+   * - C5
+     - pca_cluster
+     - 4debc30, as the CI runs it (six threads, repair again after legalization)
+     - placement
+     - +0.3
+     - 0.0
+     -
+     -
+     -
+     - 46,295
+     - 6,363
    * - T2
      - pca_top
      - 37c9189 (76 scan ports, cluster scan pins held by scan_en)
@@ -110,6 +121,10 @@ Bench and model runs:
      - ``signoff run signoff/pca_top.toml --only bench``
      - 37c9189
      - 11 runs pass; macs_per_cycle 89.2, sample_overhead_cycles 7.2, sparse 26.3 against a bound of 32
+   * - M2
+     - ``signoff run --only lock,design,bench,mutants`` at both levels
+     - f9deb35
+     - cluster 26 of 30 and control passing; top 24 of 30 (listed in ``signoff/pending``), control passing
    * - M1
      - ``formal/run_models.sh``
      - 03bb442
