@@ -91,7 +91,7 @@ var
   r_beat: beat_t;
   r_index: index_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function own_hit(c: cluster_t; i: index_t): boolean;
 begin

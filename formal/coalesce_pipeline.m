@@ -116,7 +116,7 @@ var
   credit: array [cluster_t] of credit_t;
   fetch_idle: boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function own_hit(c: cluster_t; i: index_t): boolean;
 begin
