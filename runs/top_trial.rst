@@ -1,4 +1,4 @@
-Top trial runs (T1 to T3)
+Top trial runs (T1 to T4)
 =========================
 
 The top was synthesized with the four clusters as macros from the placed cluster's abstract, then
@@ -105,3 +105,9 @@ within the 44 ps allowed. ``flow/place.tcl`` now does this on every run, but no 
 In ``scan_shift``, ``rst_n`` passes the bypassed reset synchronizers to every flop and misses its 888 ps
 bound by 43.2 ps. T2 also had 27 own chains of 619 to 620 flops for 16,716 flops, so the top now has 29
 own scan chains (77 scan ports). Neither has been rerun.
+
+T4 rebuilt the top through make on the RTL with 77 scan ports and the added repair pass. It placed with
+WNS -16.9 ps and TNS -914.0 ps in ``func``, within the 44 ps allowed. The 28 own chains on ``clk`` hold 597
+flops each, the ``pclk`` chain 92, and the floorplan check passes. The worst paths are the write-back FIFO
+data and the registered cluster requests behind the clamps. The merged isolation register is still
+there, and ``clusters_off`` and ``scan_shift`` were not reported in this run.
