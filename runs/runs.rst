@@ -107,6 +107,17 @@ overflow and DRC are not measured before clock tree synthesis and routing, so th
      -
      -
      -
+   * - T4
+     - pca_top
+     - f9deb35 (77 scan ports), repair again after legalization
+     - placement
+     - -16.9
+     - -914.0
+     -
+     -
+     -
+     - 79,271
+     - 12,351
 
 Run T4 (``make place-pca_top`` on f9deb35, 77 scan ports, repair again after legalization) placed the top
 with WNS -16.9 ps, TNS -914.0 ps, 79,271 cells and 64.8% of the core (``pca_top_place.txt``).
