@@ -51,9 +51,19 @@ module pca_axi_queue #(
     end
   end
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       queue_overflow: assert (!push || pop || count != ($clog2(DEPTH+1))'(DEPTH));
       queue_underflow: assert (!pop || head_valid);
     end

@@ -245,8 +245,18 @@ module pca_axi_read (
     end
   end
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       rid_matches_port: assert (!r_push || (m_axi_rid <= 4'd3 && open_bursts[m_axi_rid[1:0]] != '0));
       r_buffer_room: assert (!r_push || r_count != 2'd2);
       ar_within_4k: assert (!accept

@@ -158,8 +158,18 @@ module pca_axi_wb_fifo (
 
   assign stored_beats = write_pointer - read_pointer;
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       wb_beat_without_credit: assert (!store || {1'b0, stored_beats} + {1'b0, credits_owed} < 5'd8);
       wb_beat_order: assert (!store || wb_beat == expected_beat);
       wb_take_ready: assert (!take || (vector_ready && !discard));

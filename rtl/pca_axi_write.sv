@@ -548,8 +548,18 @@ module pca_axi_write (
     end
   end
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       w_beats_match_awlen: assert (!w_sent || (check_count != '0
                                    && m_axi_wlast == (check_beats == {1'b0, check_lengths[check_read]})));
       pe_w_last_match: assert (!(pe_w_valid && pe_w_ready) || pe_w_last == w_last);

@@ -218,9 +218,19 @@ module pca_centroid_store (
     end
   end
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (32'(write_valid) + 32'(lookup_valid) + 32'(writeback_read) <= 1);
       assert (!(burst_wait && buffer_free) || burst_beats != 3'd0);
     end

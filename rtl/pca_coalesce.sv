@@ -665,8 +665,18 @@ module pca_coalesce (
     end
   end
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       for (int cluster = 0; cluster < 4; cluster++) begin
         assert (!send[cluster] || has_credit[cluster]);
         assert (credit_count[cluster] <= 3'd4);

@@ -51,9 +51,19 @@ module pca_coalesce_buffer (
   assign head_index = slot_index[read_pointer];
   assign head_tag = slot_tag[read_pointer];
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst && !flush) begin
+    if (checks_armed && !rst && !flush) begin
       assert (!(push && count == 3'd4));
       assert (!(pop && count == 3'd0));
     end

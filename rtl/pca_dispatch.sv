@@ -459,8 +459,18 @@ module pca_dispatch (
                               rd1_r_data[46:43], rd1_r_data[62:59], rd1_r_data[78:75], rd1_r_data[94:91],
                               rd1_r_data[110:107], rd1_r_data[126:123]};
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!(vectors_written && encode_busy && vectors_pending == 15'd0 && !item_choice_valid));
       assert (!rd1_r_valid || list_in_flight != 4'd0 || discard_count != 5'd0);
       assert (list_reserved <= 4'd8);

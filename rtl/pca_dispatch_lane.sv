@@ -81,9 +81,19 @@ module pca_dispatch_lane (
     end
   end
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (credit_count <= 4'd8);
       assert (!item_grant || item_ready);
       assert (!beat_valid || {1'b0, beat_number} == loaded);

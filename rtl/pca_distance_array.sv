@@ -473,11 +473,21 @@ module pca_distance_array (
 
   assign chosen_index = best_index;
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   // The next sampling scan may start before its centroid is known, so every
   // token must meet the lanes loaded for its own scan at the subtractors.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (32'(load_valid) + 32'(fetch_valid) + 32'(gather_valid) + 32'(scan_valid && !search_gathered) <= 1);
       for (int bank = 0; bank < 4; bank++) begin
         assert (!(minimum_read_request[bank] && minimum_write_request[bank]));

@@ -101,11 +101,21 @@ module pca_neighbor_select (
   assign record_address = list_base + {16'd0, record_number, 6'd0};
   assign record_length = 2'((neighbor_limit - 6'd1) >> 3);
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   // The scan control starts a centroid only when the previous record can leave
   // at once, so a new record never finds the last one still waiting.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(candidate_valid && candidate_first) || !record_valid || record_accept);
       assert (!taking || candidate_current);
       assert (!record_accept || record_valid && !record_open);

@@ -585,8 +585,18 @@ module pca_point_engine (
     end
   end
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!load_valid || rd0_r_last == receive_expect_last);
       assert (!load_sample_start || point_base[3:0] == '0 && cent_base[3:0] == '0);
       assert (!group_start || list_base[5:0] == '0);

@@ -113,9 +113,19 @@ module pca_point_write (
 
   assign write_idle = buffer_free && responses_pending == '0;
 
+  // The checks wait until the module has seen its reset, so that a start from
+  // random state cannot trip them before the reset synchronizers have filled.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!beat_valid || buffer_free && !record_valid);
       assert (!pe_b_valid || responses_pending != '0 || address_taken);
     end

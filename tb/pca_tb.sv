@@ -232,8 +232,13 @@ module pca_tb;
     .pslverr (apb_pslverr)
   );
 
+  // Checks of the DUT's outputs start once the bench has held the resets for
+  // six edges, because a gate-level run starts from random flop states.
+  bit monitors_on = 1'b0;
+
   vdds_regulator u_regulator (
     .clk       (clk),
+    .enable    (monitors_on),
     .vdds_req  (vdds_req),
     .vdds_good (vdds_good)
   );
@@ -246,7 +251,6 @@ module pca_tb;
 
   logic core_rst;
   logic apb_rst;
-  bit monitors_on = 1'b0;
 
   reset_model u_core_reset (
     .clk   (clk),
@@ -496,7 +500,7 @@ module pca_tb;
   int pending_at_rise [2] = '{0, 0};
 
   always @(posedge clk) begin
-    if (m_axi_arvalid && m_axi_arready) begin
+    if (monitors_on && m_axi_arvalid && m_axi_arready) begin
       check_request(1'b0, m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arcache, m_axi_arprot, m_axi_arqos);
       if (encode_watch && (m_axi_arid == 4'd1 || m_axi_arid == 4'd2) && encode_first_read < 0) begin
         encode_first_read = cycle;
@@ -509,13 +513,13 @@ module pca_tb;
         point_first_read = cycle;
       end
     end
-    if (m_axi_awvalid && m_axi_awready) begin
+    if (monitors_on && m_axi_awvalid && m_axi_awready) begin
       check_request(1'b1, m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awcache, m_axi_awprot, m_axi_awqos);
     end
     if (m_axi_bvalid && m_axi_bready && m_axi_bid == 4'd1) begin
       encode_last_write = cycle;
     end
-    if (m_axi_bvalid && m_axi_bready && m_axi_bid > 4'd1) begin
+    if (monitors_on && m_axi_bvalid && m_axi_bready && m_axi_bid > 4'd1) begin
       complain($sformatf("B for ID %0d, which was never issued for writes", m_axi_bid));
     end
 

@@ -2,6 +2,7 @@
 `timescale 1ns/1ps
 module vdds_regulator (
   input  logic clk,
+  input  logic enable,
   input  logic vdds_req,
   output logic vdds_good
 );
@@ -44,7 +45,7 @@ module vdds_regulator (
     request_seen <= vdds_req;
     if (vdds_req && !request_seen) begin
       rises <= rises + 1;
-      if (low_edges < 2) begin
+      if (enable && low_edges < 2) begin
         errors++;
         $display("ERROR %0.3f ns regulator: vdds_req rose after vdds_good was low at only %0d edges",
                  $realtime, low_edges);

@@ -277,6 +277,7 @@ module pca_power_off_tb;
 
   vdds_regulator u_regulator (
     .clk       (regulator_clk),
+    .enable    (1'b1),
     .vdds_req  (vdds_req),
     .vdds_good (vdds_good)
   );
