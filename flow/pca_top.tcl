@@ -78,3 +78,11 @@ set scan_domains {clk pclk}
 set chain_band 5.4
 set asynchronous_inputs {vdds_good}
 set max_chain_length 600
+
+# The scan ports stand in the south-west flank, up to 450 um from a chain, so
+# each chain ends on its flop nearest its scan_out port.
+set chain_end_at_port 1
+
+# Synthesis gives each tie value one cell, whose net then crosses the die and
+# the clusters. Each load gets its own tie cell instead.
+set tie_separation 2.0

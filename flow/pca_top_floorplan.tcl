@@ -162,3 +162,9 @@ place_group [ports_like {scan_* test_mode}] south {M5 M7} $m [expr {$m + $flank}
 place_group [ports_like {clk rst_n}] south {M5 M7} [expr {$west + $cluster_width}] $east
 place_group [ports_like {pclk presetn apb_* vdds_* irq}] south {M5 M7} \
   [expr {$east + $cluster_width}] [expr {$die_width - $m}]
+
+# TIE CELLS
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell port
+  repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */$cell/$port] 0]
+}

@@ -84,11 +84,32 @@ dict for {domain numbers} [scan_chains] {
     foreach entry [lrange $flops $first $last] {
       lappend members [lindex $entry 2]
     }
+    # Where the scan ports stand far from the chains, as at the top, the
+    # functional path from the last flop to scan_out is timed against the
+    # port budget. The chain then ends on its flop nearest the port, and only
+    # the shift path, which has the scan period, makes the long way there.
     set end [expr {[llength $members] - 1}]
-    for {set index $end} {$index > 0 && [first_stage [lindex $members $index] $domain]} {incr index -1} {}
-    set moved [lindex $members $index]
-    lset members $index [lindex $members $end]
-    lset members $end $moved
+    if {[info exists chain_end_at_port] && $chain_end_at_port} {
+      set box [[$block findBTerm scan_out\[$number\]] getBBox]
+      set nearest ""
+      for {set candidate 0} {$candidate <= $end} {incr candidate} {
+        set inst [lindex $members $candidate]
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {($nearest eq "" || $distance < $nearest) && ![first_stage $inst $domain]} {
+          set nearest $distance
+          set index $candidate
+        }
+      }
+      set moved [lindex $members $index]
+      set members [lreplace $members $index $index]
+      lappend members $moved
+    } else {
+      for {set index $end} {$index > 0 && [first_stage [lindex $members $index] $domain]} {incr index -1} {}
+      set moved [lindex $members $index]
+      lset members $index [lindex $members $end]
+      lset members $end $moved
+    }
 
     set previous [[$block findBTerm scan_in\[$number\]] getNet]
     foreach inst $members {
