@@ -281,9 +281,10 @@ does not fix, and has not had a review of its own yet.
      - From a random start the RTL assertions judge state before the reset synchronizers have filled,
        so every gate-level run stops at 0 ns.
      - medium
-     - Each module's checks wait for its first reset. The edit changes ABC's mapping, so it waits for
-       the next synthesis of both levels.
-     - ``gatesim`` of C6
+     - The checks of the top's modules wait for their first reset (91f8786), and the bench's output
+       checks start after six reset edges. The cluster's modules were not involved, so its netlists
+       stay as they were.
+     - ``gatesim`` of the cluster (G1)
    * - X3
      - Synthesis merges the enables of all 712 clamps into one gate, whose buffer chain crossed the die
        and set the top's worst placed path.
@@ -294,5 +295,18 @@ does not fix, and has not had a review of its own yet.
      - The first stage of the stream pipe holds its 256 data bits on ``stream_in_valid``, whose enable
        tree takes most of the 355 ps input budget.
      - medium
-     - Open. WNS -35.2 ps after the clock tree, worst on this path.
-     - T6
+     - The first stage now takes every cycle, so ``stream_in_valid`` drives one flop. Before, T8 read
+       -46.1 ps after the clock tree on ``west_data[240]`` through nine buffers of that tree.
+     - T6, T8, B3
+   * - X5
+     - The top's scan chains were cut by location without regard to their ports, which stand in the
+       south-west flank, so a chain could end 450 um from its ``scan_out`` pin.
+     - medium
+     - Each chain of the top ends on its flop nearest its port. T8 read -171.0 ps on ``scan_out[27]``.
+     - T8, T9
+   * - X6
+     - Synthesis gives each tie value one cell, whose net crossed the north-east cluster, where the
+       global router has no room.
+     - low
+     - The top's floorplan gives each load its own tie cell.
+     - T8, T9

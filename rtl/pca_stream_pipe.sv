@@ -27,11 +27,11 @@ module pca_stream_pipe (
   end
 
   // DATA
-  // Data flops have no reset and hold between beats to save power on the long bus.
+  // Data flops have no reset. The first stage takes every cycle, so that
+  // stream_in_valid drives one flop instead of 256 enables inside its input
+  // budget. The later stages hold between beats to save power on the long bus.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      west_data <= in_data;
-    end
+    west_data <= in_data;
     if (west_valid) begin
       middle_data <= west_data;
     end
