@@ -164,7 +164,14 @@ place_group [ports_like {pclk presetn apb_* vdds_* irq}] south {M5 M7} \
   [expr {$east + $cluster_width}] [expr {$die_width - $m}]
 
 # TIE CELLS
+# The new tie cells stand at their loads' pins, some of them on an SRAM, so
+# they are left unplaced for global placement.
 foreach tie [list $tie_high $tie_low] {
   lassign $tie cell port
   repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */$cell/$port] 0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      $inst setPlacementStatus NONE
+    }
+  }
 }
