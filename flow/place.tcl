@@ -59,6 +59,29 @@ proc first_stage {inst domain} {
   return 0
 }
 
+# The chain's flop nearest a port, moved to the chain's start or end. A
+# synchronizer's first stage never ends a chain.
+proc nearest_to_port {members port domain side} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set last [expr {$side eq "end" ? [llength $members] - 1 : [llength $members] - 2}]
+  set nearest ""
+  for {set candidate 0} {$candidate <= $last} {incr candidate} {
+    set inst [lindex $members $candidate]
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {($nearest eq "" || $distance < $nearest) && ($side eq "start" || ![first_stage $inst $domain])} {
+      set nearest $distance
+      set index $candidate
+    }
+  }
+  set moved [lindex $members $index]
+  set members [lreplace $members $index $index]
+  if {$side eq "end"} {
+    return [concat $members [list $moved]]
+  }
+  return [concat [list $moved] $members]
+}
+
 set band [expr {round($chain_band * $dbu)}]
 dict for {domain numbers} [scan_chains] {
   set flops {}
@@ -84,26 +107,16 @@ dict for {domain numbers} [scan_chains] {
     foreach entry [lrange $flops $first $last] {
       lappend members [lindex $entry 2]
     }
+
     # Where the scan ports stand far from the chains, as at the top, the
-    # functional path from the last flop to scan_out is timed against the
-    # port budget. The chain then ends on its flop nearest the port, and only
-    # the shift path, which has the scan period, makes the long way there.
+    # paths from scan_in to the first flop and from the last flop to scan_out
+    # are timed against the port budgets in functional mode too. Each chain
+    # then starts and ends on its flops nearest its ports, and the long way
+    # is a hop between two flops, which has the whole period.
     set end [expr {[llength $members] - 1}]
     if {[info exists chain_end_at_port] && $chain_end_at_port} {
-      set box [[$block findBTerm scan_out\[$number\]] getBBox]
-      set nearest ""
-      for {set candidate 0} {$candidate <= $end} {incr candidate} {
-        set inst [lindex $members $candidate]
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-        if {($nearest eq "" || $distance < $nearest) && ![first_stage $inst $domain]} {
-          set nearest $distance
-          set index $candidate
-        }
-      }
-      set moved [lindex $members $index]
-      set members [lreplace $members $index $index]
-      lappend members $moved
+      set members [nearest_to_port $members scan_out\[$number\] $domain end]
+      set members [nearest_to_port $members scan_in\[$number\] $domain start]
     } else {
       for {set index $end} {$index > 0 && [first_stage [lindex $members $index] $domain]} {incr index -1} {}
       set moved [lindex $members $index]
