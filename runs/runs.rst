@@ -196,6 +196,24 @@ Bench and model runs:
      - ``make ci`` in a clean clone
      - 3a63a6f
      - cluster 26 of 30, control 16 of 20; top 26 of 30, control 17 of 20; both pass
+   * - G1
+     - ``signoff run signoff/pca_cluster.toml --only bench,gatesim``
+     - 91f8786
+     - 22 of 22 gate-level items pass (synthesized and routed netlists, 11 runs each from three random
+       starts and all ones); before the change every run stopped at 0 ns
+   * - B3
+     - ``signoff run signoff/pca_top.toml --only design,bench``
+     - ce8b15a (stream pipe's first stage without enable)
+     - 15 of 15 items pass; macs_per_cycle 89.2, sample_overhead_cycles 7.2
+   * - M4
+     - ``signoff run signoff/pca_top.toml --only lock,design,bench,coverage,mutants``
+     - ce8b15a
+     - coverage 100% of lines and branches (seven exclusions); mutants 25 of 30 (83.3%, listed in
+       ``signoff/pending``), control passing
+   * - C7
+     - ``signoff run signoff/pca_cluster.toml --record`` on C6's layout
+     - ce8b15a (the cluster's RTL as in 3a63a6f)
+     - ``SIGNOFF PASS``, 27 checks pass and 7 do not apply; the figures in ``runs/signoff.csv`` equal C6's
    * - M1
      - ``formal/run_models.sh``
      - 03bb442
