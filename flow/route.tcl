@@ -29,6 +29,16 @@ restore_kept
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 restore_kept
 
+# Buffers on nets that cross a hardened block land over it, and the
+# resizer's own legalization in hold repair moves a cell only 27 um
+# (DPL-0036 on T9). They are legalized first with the level's reach.
+if {[llength $blocks]} {
+  global_route -start_incremental
+  detailed_placement {*}$legalize_options
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Hold is repaired with scan_en and test_mode free, so that shift paths,
 # which are only a wire from one flop to the next, get their buffers too.
 # Both pins are static in every mode, so their own paths are not repaired.
