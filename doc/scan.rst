@@ -4,8 +4,12 @@ Scan shift simulation
 Every flop of both levels is an ASAP7 scan flop (``SDFHx1`` to ``SDFHx3``) after the floorplan's scan twin
 swap. The kit's scan flop has only a QN output, so each stage of a chain inverts. ``flow/place.tcl``
 stitches the chains by location: ``scan_in[i]`` drives SI of the first flop, each QN drives SI of the
-next, and the last QN drives ``scan_out[i]``. We simulate the shift on the gate netlist of each level to
-show that every chain passes a pattern from its scan input to its scan output.
+next, and the last QN drives ``scan_out[i]``. At the top, whose scan ports stand in the south-west flank,
+each chain starts and ends on its flops nearest its two ports. The scan input and output are timed
+against their 400 ps port budgets in functional mode as well, since the flop's setup check on SI does
+not depend on SE, so the long way across the spine must be a hop between two flops. We simulate the
+shift on the gate netlist of each level to show that every chain passes a pattern from its scan input
+to its scan output.
 
 Chains
 ------

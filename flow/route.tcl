@@ -44,13 +44,21 @@ if {[llength $blocks]} {
 # Both pins are static in every mode, so their own paths are not repaired.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
+
+# On global-route parasitics the resizer reroutes the nets of every hold
+# buffer it inserts, and at the top one pass had not ended after 40 minutes
+# (T10). Levels with hardened blocks repair hold on placement estimates,
+# and the incremental global route below routes the new buffers.
+if {[llength $blocks]} {
+  estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
 restore_kept
 read_constraints
 set_propagated_clock [all_clocks]
 global_connect
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_options
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage global_route
