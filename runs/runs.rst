@@ -167,6 +167,33 @@ overflow and DRC are not measured before clock tree synthesis and routing, so th
      - 96,898
      - 14,357
 
+   * - T9
+     - pca_top
+     - 6d9ca9f (armed checks, stream stage 1 without enable, chains end by their ``scan_out``, one tie
+       cell a load), ``make route-pca_top`` with C6's views
+     - global route and its setup repair; hold repair stopped (DPL-0036)
+     - -170.4 (global route)
+     - -4,983.5
+     - repaired after the tree (11,724 buffers)
+     - 0
+     -
+     - 96,214
+     - 14,269
+
+   * - T10
+     - pca_top
+     - 153c412 (chains also start by their ``scan_in``, repair buffers legalized before hold repair),
+       ``make route-pca_top`` with six threads
+     - global route and its setup repair; hold repair on global-route parasitics stopped by hand after
+       40 minutes in its first pass
+     - -71.9 (global route)
+     - -4,154.8
+     - -152.5 before repair (global route)
+     - 0
+     -
+     - 96,555
+     -
+
 Run T4 (``make place-pca_top`` on f9deb35, 77 scan ports, repair again after legalization) placed the top
 with WNS -16.9 ps, TNS -914.0 ps, 79,271 cells and 64.8% of the core (``pca_top_place.txt``).
 

@@ -1,0 +1,80 @@
+Second pass (C7, T9, T10)
+=========================
+
+This pass took up the misses of the first one. The cluster's layout is C6's, unchanged, and its sign-off
+now passes. The top was rebuilt from synthesis twice, with the flow changes below.
+
+Cluster (C7)
+------------
+
+``gatesim`` had stopped every run at 0 ns. The cluster is simulated inside the top's RTL, and from a
+random start the top's assertions (``rid_matches_port``) and the bench's own checks of AR attributes,
+B IDs and the regulator's request rule judged the outputs before reset had acted. The top's modules now
+arm their checks at their first reset, and the bench's output checks start after it has held both
+resets for six edges (G1). The cluster's own RTL did not change, so its synthesized netlist is the same
+file (its stage hash matched) and the placement rerun by the changed ``place.tcl`` is byte-identical.
+
+``signoff run signoff/pca_cluster.toml --record`` on C6's layout then ended ``SIGNOFF PASS`` with 27
+checks passing and seven not applicable (frozen, antenna, rebuilt, levels, goals, faults, record). Its
+figures in ``runs/signoff.csv`` equal C6's.
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS pca_cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Top (T9)
+--------
+
+T9 is ``make route-pca_top`` on 6d9ca9f. Against T8 it has the stream stage without enable (review X4),
+chains that end on their flop nearest ``scan_out`` (X5) and a tie cell for each load (X6). Placement read
+WNS -56.4 ps (``fetch_req_tag[19]``, from a cluster's output), the clock tree -41.3 ps on
+``u_axi.u_read.r_count[1]`` with 11,724 hold buffers, against -171.0 ps in T8.
+
+Global routing converged for the first time, after 14 extra rounds, with no overflow on any layer. The
+tie net that crossed the north-east cluster is gone, and the crowding by the western SRAMs cleared.
+
+.. code-block:: text
+
+   M2             1895971        458252           24.17%             0 /  0 /  0
+   M6             1308331        269052           20.56%             0 /  0 /  0
+   Total         10776200       1843141           17.10%             0 /  0 /  0
+
+Two faults stopped the run there:
+
+- Setup repair on the global routes left WNS -170.4 ps on ``data_entries[202]/SI`` of a write-back FIFO,
+  the first flop of chain 5, reached from ``scan_in[5]`` across the spine. The port's 400 ps budget holds
+  in functional mode too, and the scan input is timed there because the flop's setup check on ``SI``
+  has no condition on ``SE``. Each chain of the top now also starts on its flop nearest ``scan_in``.
+- Hold repair stopped with DPL-0036. Thirty-six buffers that ``repair_design`` had put on nets across
+  a cluster lay over it, and the resizer's own legalization moves a cell only 27 um. The route stage
+  now legalizes them first with the top's reach of 150 um.
+
+The clock tree left a further weakness that the hold repair of the route stage must absorb: the AR
+slice's clock gate hangs on a leaf that legalization moved, so its registers are clocked about 150 ps
+after their neighbours (hold -61.4 ps at FF on ``m_axi_araddr[20]/SI`` after the tree's own repair).
+
+Top (T10)
+---------
+
+T10 is ``make route-pca_top`` on 153c412 with six threads. Each chain now also starts on its flop
+nearest ``scan_in``, and the route stage legalizes the repair buffers with the top's reach before hold
+repair. Placement read WNS -56.4 ps as in T9, and the clock tree -45.8 ps (TNS -426.8 ps) with 11,750
+hold buffers. Global routing again converged with no overflow, after 13 extra rounds, and its setup
+repair brought WNS from -132.5 ps to -71.9 ps. The scan input paths are gone from the worst list.
+
+Hold repair on the global-route parasitics then started at -152.5 ps (``u_apb_reset.hold1_reg/SI``, the
+``pclk`` chain) on 1,615 endpoints, and its first pass had not ended after 40 minutes. A stack sample
+showed the resizer rerouting the nets of each buffer it inserts:
+
+.. code-block:: text
+
+   grt::FastRouteCore::findNetsNearPosition(...)
+   grt::GlobalRouter::updateDirtyRoutes(bool)
+   est::EstimateParasitics::updateParasitics()
+   rsz::RepairHold::makeHoldDelay(...)
+
+The run was stopped, and the route stage now repairs hold on placement estimates at levels with
+hardened blocks. The incremental global route that follows routes the new buffers.
