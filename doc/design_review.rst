@@ -310,3 +310,18 @@ does not fix, and has not had a review of its own yet.
      - low
      - The top's floorplan gives each load its own tie cell.
      - T8, T9
+   * - X7
+     - With the read channels over the west flank (X1), ``m_axi_rvalid`` reaches the read engine's
+       counters in the spine through about 470 ps of logic and wire after its 400 ps input budget.
+     - medium
+     - Open. T10 reads -45.8 ps on ``u_axi.u_read.r_count[1]`` after the clock tree. A register slice
+       on the R channel by the west flank, or the read engine placed by its pins, would cure it.
+     - T10
+   * - X8
+     - The clock gates of the AXI slices hang on a leaf of the root net that legalization moved, so
+       their registers are clocked about 150 ps after their neighbours.
+     - medium
+     - Open. Hold -61.4 ps at FF on ``m_axi_araddr[20]/SI`` after the tree's own repair (T9), and
+       -51.8 ps left on the enable of ``u_ar_slice.u_hold_gate`` after the route stage's hold repair
+       (T11). The gates need a leaf of their own near them, built before legalization.
+     - T9, T11

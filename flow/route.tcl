@@ -47,8 +47,9 @@ set_false_path -from [get_ports {scan_en test_mode}]
 
 # On global-route parasitics the resizer reroutes the nets of every hold
 # buffer it inserts, and at the top one pass had not ended after 40 minutes
-# (T10). Levels with hardened blocks repair hold on placement estimates,
-# and the incremental global route below routes the new buffers.
+# (T10). Levels with hardened blocks repair hold on placement estimates and
+# are then routed again in full, because the incremental global route
+# crashed on the buffers' nets, which it had not seen made (T11).
 if {[llength $blocks]} {
   estimate_parasitics -placement
 }
@@ -57,9 +58,14 @@ restore_kept
 read_constraints
 set_propagated_clock [all_clocks]
 global_connect
-global_route -start_incremental
-detailed_placement {*}$legalize_options
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+if {[llength $blocks]} {
+  detailed_placement {*}$legalize_options
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+} else {
+  global_route -start_incremental
+  detailed_placement {*}$legalize_options
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+}
 estimate_parasitics -global_routing
 report_stage global_route
 write_db $build_dir/global_route.odb
