@@ -194,6 +194,19 @@ overflow and DRC are not measured before clock tree synthesis and routing, so th
      - 96,555
      -
 
+   * - T11
+     - pca_top
+     - 7b9df2e (hold repair on placement estimates), the route stage's command on T10's clock-tree
+       database, eight threads
+     - hold repair; the incremental global route after it crashed (signal 11)
+     - -71.9 (global route)
+     - -4,154.8
+     - -51.8 left (7,850 buffers)
+     - 0
+     -
+     - 104,401
+     -
+
 Run T4 (``make place-pca_top`` on f9deb35, 77 scan ports, repair again after legalization) placed the top
 with WNS -16.9 ps, TNS -914.0 ps, 79,271 cells and 64.8% of the core (``pca_top_place.txt``).
 

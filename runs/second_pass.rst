@@ -78,3 +78,25 @@ showed the resizer rerouting the nets of each buffer it inserts:
 
 The run was stopped, and the route stage now repairs hold on placement estimates at levels with
 hardened blocks. The incremental global route that follows routes the new buffers.
+
+Top (T11, T12)
+--------------
+
+T11 ran the route stage of 7b9df2e by its own command on T10's clock-tree database, with eight threads.
+Make was not used, because it would first have routed the cluster again for a change that the cluster
+does not execute. Global routing and its setup repair gave T10's figures again. Hold repair on placement
+estimates took a few minutes: 3,395 endpoints from -262.6 ps (``m_axi_araddr[20]/SI``) to -51.8 ps, left on
+the enable of the AR slice's clock gate (review X8), with 7,850 buffers. Legalization inside the
+incremental global route then crashed:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 7850 hold buffers.
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    6# dpl::Opendp::updateDbInstLocations()
+
+The hold buffers' nets were made while the parasitics came from placement, so the incremental router
+had never seen them. Levels with hardened blocks are now legalized and routed again in full after hold
+repair, and T12 runs that route stage (fd5a90f) on T10's clock-tree database in the same way.
