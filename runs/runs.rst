@@ -207,6 +207,19 @@ overflow and DRC are not measured before clock tree synthesis and routing, so th
      - 104,401
      -
 
+   * - T12
+     - pca_top
+     - fd5a90f (full global route after hold repair), the route stage's command on T10's clock-tree
+       database, eight threads
+     - second global route, still running when the record was written
+     - -71.9 (first global route)
+     - -4,154.8
+     - -51.8 left (7,850 buffers)
+     - 0 (first global route)
+     -
+     -
+     -
+
 Run T4 (``make place-pca_top`` on f9deb35, 77 scan ports, repair again after legalization) placed the top
 with WNS -16.9 ps, TNS -914.0 ps, 79,271 cells and 64.8% of the core (``pca_top_place.txt``).
 

@@ -100,3 +100,18 @@ incremental global route then crashed:
 The hold buffers' nets were made while the parasitics came from placement, so the incremental router
 had never seen them. Levels with hardened blocks are now legalized and routed again in full after hold
 repair, and T12 runs that route stage (fd5a90f) on T10's clock-tree database in the same way.
+
+T12 repeated T11's first global route, setup repair and hold repair with the same figures, and the
+legalization of the 7,850 hold buffers then passed (HPWL +3%). Its second global route was still in
+maze routing 20 minutes later, when this record was written, so the top has no detailed route, GDS or
+sign-off run from this pass.
+
+The cluster's route stage was run again by make after each change of ``route.tcl`` up to fd5a90f (the
+last with six threads), and each time it wrote a byte-identical ``route.odb``.
+
+Not run in this pass
+--------------------
+
+- Detailed routing, extraction, GDS and ``signoff run`` of the top, and with them the top's IR drop,
+  power, flat timing, ``gatesim``, scan shift and power-off simulation on its final netlist.
+- A review of its own for X1 (the AXI pins over the flanks). X7 records its first timing effect.
