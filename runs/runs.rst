@@ -211,11 +211,11 @@ overflow and DRC are not measured before clock tree synthesis and routing, so th
      - pca_top
      - fd5a90f (full global route after hold repair), the route stage's command on T10's clock-tree
        database, eight threads
-     - second global route, still running when the record was written
+     - second global route after hold repair, stopped with overflow (GRT-0116)
      - -71.9 (first global route)
      - -4,154.8
      - -51.8 left (7,850 buffers)
-     - 0 (first global route)
+     - 0 first, 64 second
      -
      -
      -

@@ -102,9 +102,12 @@ had never seen them. Levels with hardened blocks are now legalized and routed ag
 repair, and T12 runs that route stage (fd5a90f) on T10's clock-tree database in the same way.
 
 T12 repeated T11's first global route, setup repair and hold repair with the same figures, and the
-legalization of the 7,850 hold buffers then passed (HPWL +3%). Its second global route was still in
-maze routing 20 minutes later, when this record was written, so the top has no detailed route, GDS or
-sign-off run from this pass.
+legalization of the 7,850 hold buffers then passed (HPWL +3%). Its second global route ran 25 minutes
+and stopped with a total overflow of 64 in 56 places (GRT-0116). Most of it (50) lies in the north-west
+corner, at 0 to 20 um and 300 to 320 um, where the read channels' pins stand and the hold buffers on
+their inputs crowd; the rest is by the western SRAMs (14). The top therefore has no detailed route, GDS
+or sign-off run from this pass. Fewer hold buffers (review X8, and hold repair after the tree's
+legalization) and room for the pins' buffers in the corner are the next steps.
 
 The cluster's route stage was run again by make after each change of ``route.tcl`` up to fd5a90f (the
 last with six threads), and each time it wrote a byte-identical ``route.odb``.
