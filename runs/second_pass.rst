@@ -79,6 +79,14 @@ showed the resizer rerouting the nets of each buffer it inserts:
 The run was stopped, and the route stage now repairs hold on placement estimates at levels with
 hardened blocks. The incremental global route that follows routes the new buffers.
 
+.. image:: pca_top_t10_cts.png
+   :width: 600
+
+T10 after the clock tree (``flow/cells.tcl`` and ``scripts/layout_picture.py`` on its ``cts.odb``), in
+the colours of the first pass: point engine in blue, AXI engine in orange, coalescing table in green,
+dispatcher in purple, stream pipe in teal, other logic in grey, clusters and memories in black. The
+read engine's pin logic stands in the north-west corner, where T12's overflow lies.
+
 Top (T11, T12)
 --------------
 
