@@ -325,3 +325,10 @@ does not fix, and has not had a review of its own yet.
        -51.8 ps left on the enable of ``u_ar_slice.u_hold_gate`` after the route stage's hold repair
        (T11). The gates need a leaf of their own near them, built before legalization.
      - T9, T11
+   * - X9
+     - The read channels' pins stand over the west flank's north end, and the hold buffers on their
+       inputs crowd that corner.
+     - medium
+     - Open. T12's global route after hold repair left a total overflow of 64, of which 50 lie at 0 to
+       20 um and 300 to 320 um. Room for the pins' buffers, or fewer of them (X8), is needed.
+     - T12
