@@ -37,7 +37,8 @@ INPUTS_pdn = flow/pdn.tcl flow/$(1)_pdn.tcl build/$(1)/floorplan.odb
 INPUTS_place = flow/place.tcl flow/checks.tcl build/$(1)/pdn.odb $(call CONSTRAINTS,$(1))
 FINISH = flow/settings_finish.tcl flow/checks.tcl $(call CONSTRAINTS,$(1)) $(if $(filter pca_top,$(1)),$(CLUSTER_VIEWS))
 INPUTS_cts = flow/cts.tcl build/$(1)/place.odb $(call FINISH,$(1))
-INPUTS_route = flow/route.tcl build/$(1)/cts.odb $(call FINISH,$(1))
+INPUTS_global_route = flow/global_route.tcl build/$(1)/cts.odb $(call FINISH,$(1))
+INPUTS_route = flow/route.tcl build/$(1)/global_route.odb $(call FINISH,$(1))
 INPUTS_eco = flow/eco.tcl build/$(1)/route.odb $(call FINISH,$(1))
 # The top's last violations are repaired on its routed database. The cluster,
 # which routes clean, goes straight from its route to its views.
@@ -74,6 +75,9 @@ build/%/place.hash: $$(call INPUTS_place,$$*) $(LEVEL_INPUTS)
 build/%/cts.hash: $$(call INPUTS_cts,$$*) $(LEVEL_INPUTS)
 	$(hash_inputs)
 
+build/%/global_route.hash: $$(call INPUTS_global_route,$$*) $(LEVEL_INPUTS)
+	$(hash_inputs)
+
 build/%/route.hash: $$(call INPUTS_route,$$*) $(LEVEL_INPUTS)
 	$(hash_inputs)
 
@@ -107,6 +111,9 @@ build/%/place.odb: build/%/place.hash
 
 build/%/cts.odb: build/%/cts.hash
 	$(call RUN,$(OPENROAD) flow/cts.tcl,cts)
+
+build/%/global_route.odb: build/%/global_route.hash
+	$(call RUN,$(OPENROAD) flow/global_route.tcl,global_route)
 
 build/%/route.odb: build/%/route.hash
 	$(call RUN,$(OPENROAD) flow/route.tcl,route)
@@ -144,6 +151,7 @@ floorplan-%: build/%/floorplan.odb ;
 pdn-%: build/%/pdn.odb ;
 place-%: build/%/place.odb ;
 cts-%: build/%/cts.odb ;
+global-route-%: build/%/global_route.odb ;
 route-%: build/%/route.odb ;
 eco-%: build/%/eco.odb ;
 final-%: build/%/final.odb ;

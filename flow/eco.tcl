@@ -28,6 +28,36 @@ proc read_routed_parasitics {spef} {
 read_routed_parasitics $build_dir/tmp/eco_before.spef
 report_stage eco_before
 
+# SNAPSHOT
+# Each cell's master and place, and each net's pins, are noted before the
+# repair, so that only what it changed is legalized and routed again.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc is_fill {inst} {
+  return [expr {[[$inst getMaster] getName] in $::fill_cells}]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} {
+    dict set cells_before [$inst getName] [cell_state $inst]
+  }
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
 # REPAIR
 # Fill comes out so that new and resized cells find room, and goes back in
 # after legalization.
@@ -43,23 +73,66 @@ set_false_path -from [get_ports {scan_en test_mode}]
 repair_hold
 read_constraints
 set_propagated_clock [all_clocks]
-detailed_placement {*}$legalize_options
 
-# Every signal net is routed again in detail from its guides. With only the
-# touched nets' wires destroyed, the router's first round on T15 had reached
-# 1.6 million violations at 40% (E2).
-set destroyed 0
+# LEGALIZATION
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that no routed cell moves under its wires.
+# On T15 a legalization that could move every cell left the router's first
+# round at 1.6 million violations (E2).
+set locked {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed_cells
+  }
+}
+detailed_placement {*}$legalize_options
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets that gained or lost a pin, or touch a new, resized or moved cell, lose
+# their wires and are routed again; all others keep theirs.
+set touched {}
 foreach net [$block getNets] {
+  set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [cell_state $inst]} {
+      set moved 1
+      break
+    }
+  }
+  if {$moved || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    lappend touched $net
+  }
+}
+set destroyed 0
+foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: $destroyed nets routed again"
+set removed 0
+dict for {name state} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco: $changed_cells new, resized or moved cells, $removed removed, [llength $touched] nets to route again, $destroyed of them had wires"
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 filler_placement $fill_cells
@@ -67,7 +140,31 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+# The router keeps the wires left in place and routes the rest. If it stops
+# on a pin without an access point (DRT-1231) on a net that was not touched,
+# every signal wire is destroyed and all nets are routed again from their
+# guides (tool traps note, ECOs).
+proc destroy_signal_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+}
+if {[catch eco_detailed_route message]} {
+  puts "eco: detailed route stopped ($message); [destroy_signal_wires] nets routed again in full"
+  eco_detailed_route
+}
 set violations [detailed_route_num_drvs]
 puts "detailed route violations: $violations"
 
