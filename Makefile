@@ -134,14 +134,15 @@ GDS_BLOCKS_pca_top = build/pca_cluster/abstract.lef build/pca_cluster/final.gds
 build/%/final.gds: build/%/final.def scripts/stream_gds.py $$(GDS_BLOCKS_$$*)
 	$(call RUN,$(PYTHON_EXE) scripts/stream_gds.py $< $@ $* $(KLAYOUT_TECHNOLOGY) $(GDS_LEFS) $(GDS_BLOCKS_$*) $(GDS_CELLS),gds)
 
-build/%/abstract.lef build/%/abstract_slow.lib: build/%/abstract.hash
+# One recipe makes all four views, each corner in a session of its own. The
+# LEF alone takes the hash: make ran a second rule on the same hash again on
+# every call ("unknown reasons"), since the first had already remade it.
+build/%/abstract.lef: build/%/abstract.hash
 	$(call RUN,STAGE=$(ABSTRACT_STAGE) CORNER=slow $(OPENROAD) flow/abstract.tcl,abstract_slow)
-
-build/%/abstract_fast.lib: build/%/abstract.hash
 	$(call RUN,STAGE=$(ABSTRACT_STAGE) CORNER=fast $(OPENROAD) flow/abstract.tcl,abstract_fast)
-
-build/%/abstract_typical.lib: build/%/abstract.hash
 	$(call RUN,STAGE=$(ABSTRACT_STAGE) CORNER=typical $(OPENROAD) flow/abstract.tcl,abstract_typical)
+
+build/%/abstract_slow.lib build/%/abstract_fast.lib build/%/abstract_typical.lib: build/%/abstract.lef ;
 
 build/%/power_sources.toml: build/%/pdn.odb scripts/power_sources.tcl flow/settings.tcl flow/%.tcl
 	$(call RUN,INPUT=$< $(OPENROAD) scripts/power_sources.tcl,power_sources)
