@@ -40,9 +40,10 @@ INPUTS_cts = flow/cts.tcl build/$(1)/place.odb $(call FINISH,$(1))
 INPUTS_global_route = flow/global_route.tcl build/$(1)/cts.odb $(call FINISH,$(1))
 INPUTS_route = flow/route.tcl build/$(1)/global_route.odb $(call FINISH,$(1))
 INPUTS_eco = flow/eco.tcl build/$(1)/route.odb $(call FINISH,$(1))
-# The top's last violations are repaired on its routed database. The cluster,
-# which routes clean, goes straight from its route to its views.
-FINAL_SOURCE_pca_top = eco
+# The final stage takes the routed database. The ECO stage (make eco-LEVEL)
+# repairs a routed database and routes every signal net again, a full
+# detailed route (74 to 108 minutes at the top); FINAL_SOURCE_pca_top=eco on
+# make's command line takes its database instead.
 FINAL_SOURCE = $(or $(FINAL_SOURCE_$(1)),route)
 INPUTS_final = flow/final.tcl build/$(1)/$(call FINAL_SOURCE,$(1)).odb
 

@@ -76,9 +76,7 @@ set_propagated_clock [all_clocks]
 
 # LEGALIZATION
 # Cells that the repair left as they were are locked while the new and
-# resized ones are legalized, so that no routed cell moves under its wires.
-# On T15 a legalization that could move every cell left the router's first
-# round at 1.6 million violations (E2).
+# resized ones are legalized, so that the routed placement stays as it was.
 set locked {}
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -97,33 +95,29 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets that gained or lost a pin, or touch a new, resized or moved cell, lose
-# their wires and are routed again; all others keep theirs.
-set touched {}
+# Nets that gained or lost a pin, or touch a new, resized or moved cell, are
+# counted. Every signal net is then routed again in detail from its guides.
+# With only those nets' wires destroyed, the router broke the wiring of
+# untouched nets: on C10's routed cluster, with 47 changed cells and 97 such
+# nets, its first round ended at 1.66 million violations and it stopped on
+# broken nets (E3), as on T15 (E2, 1.6 million at 40%). The tool traps note
+# gives the full reroute from the guides as reliable.
+set touched 0
 foreach net [$block getNets] {
-  set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set moved 0
+  set changed 0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set inst_name [$inst getName]
-    if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [cell_state $inst]} {
-      set moved 1
+    set inst_name [[$iterm getInst] getName]
+    if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [cell_state [$iterm getInst]]} {
+      set changed 1
       break
     }
   }
-  if {$moved || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    lappend touched $net
-  }
-}
-set destroyed 0
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  set name [$net getName]
+  if {$changed || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    incr touched
   }
 }
 set removed 0
@@ -132,7 +126,18 @@ dict for {name state} $cells_before {
     incr removed
   }
 }
-puts "eco: $changed_cells new, resized or moved cells, $removed removed, [llength $touched] nets to route again, $destroyed of them had wires"
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed_cells new, resized or moved cells, $removed removed, $touched nets changed, $destroyed nets routed again"
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 filler_placement $fill_cells
@@ -140,31 +145,7 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-# The router keeps the wires left in place and routes the rest. If it stops
-# on a pin without an access point (DRT-1231) on a net that was not touched,
-# every signal wire is destroyed and all nets are routed again from their
-# guides (tool traps note, ECOs).
-proc destroy_signal_wires {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-proc eco_detailed_route {} {
-  detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
-}
-if {[catch eco_detailed_route message]} {
-  puts "eco: detailed route stopped ($message); [destroy_signal_wires] nets routed again in full"
-  eco_detailed_route
-}
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detailed route violations: $violations"
 
