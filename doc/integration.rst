@@ -9,11 +9,12 @@ rails are 0.7 V and share ``VSS``.
 The views described here come from two layouts. The cluster's is run C6, which the sign-off command
 passes (C7, and C8 on the current RTL); C10 and the release runs R1 and R2 rebuilt it by ``make`` with
 the same netlist and timing models, and R1 and R2 wrote and checked its views again from a clean
-checkout; R2 is release 1.0 of the cluster (``SIGNOFF PASS`` with the release bars, commit 16d3714). The top's is run T15, routed with no violation, whose sign-off run T15S ends open (see Open
-misses). T15 was built from the RTL before the last batch, whose ports differ only in the scan ports:
-T15's views have 77 pairs, with chains 0 to 27 and 29 to 76 on ``clk`` and 28 on ``pclk``, where the
-current RTL has 78, numbered as the tables below give them. The top's run of the current RTL, T21, is
-described under Open misses.
+checkout; R2 is release 1.0 of the cluster (``SIGNOFF PASS`` with the release bars, commit 16d3714). The top's views
+are run T22's (H2), the first routed layout of the current RTL, whose sign-off run T22S ends open (see
+Open misses); they carry the redrawn grid and 78 scan port pairs, numbered as the tables below give
+them. The tables of clock arrivals, view sizes, the SDC comparison and the view checks further down
+were measured on the earlier top layout T15 (the RTL before the last batch, 77 scan port pairs) and
+have not been measured again on T22; H2's checks of T22's views passed.
 
 Clocks
 ------
@@ -187,11 +188,11 @@ the macro's supply pins. Below them the top's grid has M7 straps at 10.8 um, M6 
 block's own supply pins, which are its M6 straps (``VDDS`` and ``VSS``), to M8. The top's abstract
 blocks M1 to M9 over the whole die, so nothing can be routed across it.
 
-The grid and bumps above are T15's, which the hand-off views carry. They drop too far (``VSS`` 5.29% in
+The grid and bumps above are T15's. They dropped too far (``VSS`` 5.29% in
 T15S), and the flow now draws them anew (``doc/power.rst``, Power grid): over each cluster a
 chessboard of four ``VDDS`` and four ``VSS`` bumps and M7 to M9 for those two nets alone, and over the
 spine and flanks M8 and M9 for ``VDD`` and ``VSS`` alone, which gives 14 ``VDD``, 16 ``VDDS`` and 30
-``VSS`` bumps. The next layout's views will carry that grid.
+``VSS`` bumps. T22 and its views carry that grid.
 
 Pins
 ----
@@ -415,7 +416,7 @@ reset bounds, case analysis (in ``clusters_off`` on the four cluster clock gates
 drivers, loads and derates (5% on cells and nets, 10% on the SRAMs). Sign-off picks the reference
 register again in each corner's session, so it may choose a different one.
 
-We compared the ``func`` SDC with the committed constraints once, by hand, in two OpenROAD sessions on
+The ``func`` SDC was compared with the committed constraints once, in two OpenROAD sessions on
 each final database with its SPEF at SS alone. Register-to-register paths read the same. Port paths
 differ by the arrival at the two reference registers, because at SS alone the committed constraints
 pick another one on T15 (``u_dispatch.g_lane[1].u_lane.record[60]_reg/CLK``):

@@ -330,6 +330,32 @@ overflow and DRC are not measured before clock tree synthesis and routing, so th
      - 31,319 after the first round
      - 93,676
      - 14,469
+   * - T22a
+     - pca_top
+     - e2b40bc (the route stage in two), the detailed-route stage's command on T21's global-route
+       database, eight threads
+     - detailed route, killed by the kernel for memory at 40% of its second round (31.5 GB, beside E3);
+       the first round ended at 31,070 violations in 70.5 minutes
+     -
+     -
+     -
+     -
+     - 31,070 after the first round
+     - 93,676
+     - 14,469
+   * - T22
+     - pca_top
+     - 6dc1342 (RTL as T21), the detailed-route stage's command (``flow/route.tcl``) on T21's
+       global-route database at fourteen threads, then ``make final-pca_top gds-pca_top THREADS=8``
+     - routed, final and GDS: 0 violations after five rounds (31,070, 4,887, 3,949, 113, 0) in 2 h 15
+       min, peak 34.2 GB; no ECO
+     - -42.8 (routed, placement estimates); -63.7 at sign-off (T22S)
+     - -594.2 (routed, placement estimates)
+     - as T21
+     - 0, 0
+     - 0
+     - 93,676
+     - 14,469
 
 Run T4 (``make place-pca_top`` on f9deb35, 77 scan ports, repair again after legalization) placed the top
 with WNS -16.9 ps, TNS -914.0 ps, 79,271 cells and 64.8% of the core (``pca_top_place.txt``).
@@ -436,6 +462,12 @@ Bench and model runs:
        hand-off views written and checked, scan shift (12 chains), SLVT share 0.6% and the clock report
        pass; the netlist and slow timing model equal C10's and R1's byte for byte. 7,703 s in all:
        5,961 s flow and views, 1,487 s sign-off, 254 s own checks, beside CI and the power-off run P9
+   * - T22S
+     - ``signoff run signoff/pca_top.toml -j 14 --record`` on T22's layout with C10's views
+     - 6dc1342 (the current RTL)
+     - ends open (slack, electrical, gatesim, size); clocks, IR (VDD 1.58%, VDDS 1.86%, VSS 1.74% with
+       the clusters' power, ``--only power,ir,levels``) and LVS pass; DRC not ended when this was written
+       (``runs/fifth_pass.rst``)
    * - M1
      - ``formal/run_models.sh``
      - 03bb442
@@ -535,6 +567,10 @@ Own checks (each is described, with its bad case, in the document named):
      - T21 at global route, with the cluster's global-route database of C10
      - every chain passes (78 chains, 17,356 flops of the top: 595 or 596 on each of the 29 on ``clk``,
        92 on ``pclk``; 6,495 in each cluster), 572 s
+   * - S10
+     - scan shift, ``make scan-shift-pca_top`` on the final databases
+     - T22 and C10, routed
+     - every chain passes (78 chains, 17,356 flops of the top, 6,495 in each cluster), 604 s
    * - C9
      - floorplan check, ``scripts/check_floorplan.tcl`` on T20's placement
      - T20 placed
@@ -568,6 +604,23 @@ Own checks (each is described, with its bad case, in the document named):
      - 253 hold buffers and 1,734 nets to route again; the detailed route's first round had 1,629,305
        violations at 40% and was stopped; the stage now routes every signal net again from its guides,
        which has not been run
+   * - E3
+     - ECO stage with only the changed nets' wires destroyed and unchanged cells locked, by its own
+       command on C10's routed cluster in a scratch folder, four threads
+     - C10, routed
+     - 3 cells resized, 38 hold buffers, 47 cells legalized, 97 nets changed (none of them still wired);
+       the detailed route's first round ended at 1,662,186 violations (21.7 GB) and the router stopped
+       on broken nets that the repair had not touched (exit 139); the stage routes every net again
+   * - E3b
+     - E3 with fill after the detailed route, one thread, address space capped at 10 GB
+     - C10, routed
+     - stopped on the cap at 10% of the first round (0 violations so far); decides nothing
+   * - H2
+     - hand-off views, ``make handoff-pca_top HANDOFF_FROM=existing HANDOFF_RUN_pca_top=T22`` and their
+       checks
+     - T22, routed
+     - every view of the top written from T22 and checked (Liberty of three corners, SDC of each mode,
+       netlists, LEF, GDS, pin order, UPF); the manifest names T22
    * - P9
      - power-off simulation, ``tests/power_off/power_off.py`` on T21's global-route netlist and C10's
        routed cluster netlist (the netlists written by ``mk/power.mk``'s rule)
@@ -575,6 +628,12 @@ Own checks (each is described, with its bad case, in the document named):
      - passes: no top output or stream bit unknown at 10,153 output checks and 5,113 stream beats, 762
        cycles with ``VDDS`` down, the 256-point frame after restore right in every beat (3, 48 and 576);
        1,934 s of simulation
+   * - P10
+     - power-off simulation, ``make power-off-netlist`` (final netlists)
+     - T22 and C10, routed
+     - passes: no top output or stream bit unknown at 10,153 output checks and 5,113 stream beats, 762
+       cycles with ``VDDS`` down, the 256-point frame after restore right in every beat (3, 48 and 576);
+       1,774 s of simulation
    * - F1
      - four-state simulation and the bad cases (``doc/checks.rst``)
      - 3a63a6f
