@@ -503,21 +503,16 @@ Limits of the views:
 - The UPF's isolation strategy describes the clamps that are in the RTL. The kit marks no cell as an
   isolation cell, so a UPF-driven tool must be told that the ``AND2x2_ASAP7_75t_R`` clamps exist, or it
   will insert a second clamp on every cluster output.
-- The top's views carry the open misses below. The run table records no sign-off run of T15.
+- The top's views carry the open misses below.
 
 Open misses
 -----------
 
-The cluster passes sign-off (C8, C10). The top's views come from T15, whose sign-off run T15S ends open
-on the misses below, as the pending list states them. The top's RTL has changed since T15 (a fetch
-response stage for each cluster pair, AXI outputs from flops of their own with the R channel in a FIFO
-at its pins, handshake outputs cleared by ARESETn, one isolation register a cluster, and one more scan
-port pair, and a second slice on the R channel beside its readers), so the next layout's views will
-replace these. The current RTL's run T21 reached detailed routing, with both global routes free of
-overflow and -9.1 ps at global route, and was stopped in its detailed route's second round (31,319
-violations after the first); it has no routed database, and no views were written from it. The current
-RTL's ports keep T15's names, but ``scan_in`` and ``scan_out`` grow to 78 bits: chains 0 to 28 on
-``clk``, chain 29 on ``pclk`` and chains 30 + 12k to 41 + 12k through cluster k.
+The cluster passes sign-off (C8, C10). The top's views come from T22, the first routed layout of the
+current RTL, with no ECO, whose sign-off run T22S ends with the misses below open, as the pending list
+states them (``runs/fifth_pass.rst``). The current RTL's ports keep T15's names, but ``scan_in`` and
+``scan_out`` have 78 bits: chains 0 to 28 on ``clk``, chain 29 on ``pclk`` and chains 30 + 12k to 41 +
+12k through cluster k.
 
 .. list-table::
    :header-rows: 1
@@ -525,18 +520,15 @@ RTL's ports keep T15's names, but ``scan_in`` and ``scan_out`` grow to 78 bits: 
    * - Check
      - As it stands
    * - slack
-     - T15S: setup -53.4 ps at SS on ``m_axi_arvalid`` and -32.0 ps on ``fetch_rsp_data[19]`` into
-       ``u_cluster3`` (27 endpoints), hold -0.02 ps at FF on one scan input
+     - T22S: setup -63.7 ps at SS (the dispatcher's list to its lane records, 265 endpoints), hold
+       -13.4 ps at FF on three ``m_axi_rdata`` inputs into the R slice
    * - electrical
-     - T15S: 165 pins over the 320 ps slew limit at SS (worst 811 ps, the B inputs of the clamp-enable
-       copies), and 6 pins over their capacitance limit in ``scan_shift`` (108.9 fF against 92.16 fF)
-   * - clocks
-     - T15S: clock slew 96.4 ps at TT (at most 60) on 6 pins of the ``pclk`` tree, and port skew 48.7 ps
-       at SS (at most 44.4) on 262 of 1,077 port registers
-   * - ir
-     - T15S: static drop ``VDD`` 2.20%, ``VDDS`` 3.84%, ``VSS`` 5.29% against 2.0% at 319.8 mW; the
-       redrawn grid reads 1.60%, 1.89% and 1.76% on T13's routed database (G26), in no routed layout yet
+     - T22S: 270 pins over the 320 ps slew limit at SS (worst 464.3 ps, the fetch pair stages' data
+       inverters), one or two over the capacitance limit (93.75 fF against 92.16 fF)
    * - gatesim
-     - T15S: 0 of 22 gate-level items pass on the RTL before the cluster's checks waited for their reset
+     - T22S: 2 of 24 items; the clusters' credit checks fire after reset in the all-ones and third
+       random start states, cause not found
+   * - flat timing
+     - F4: setup -63.7 ps at SS, hold -12.9 ps at FF in ``clusters_off`` (the R slice inputs)
    * - size
-     - 71,597 logic cells in the current RTL against 54,000
+     - 72,757 cells (sign-off's count) against 54,000

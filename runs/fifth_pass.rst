@@ -112,7 +112,12 @@ Sign-off of T22 (T22S)
    FAIL  clocks       24 of 25 items passed     (only: nothing fails under the pending row)
    FAIL  ir           3 of 4 items passed       (only: nothing fails under the pending row)
    PASS  lvs          7 of 7 items passed
-   drc          not ended when this was written
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed, 5331 s
+   FAIL  levels       0 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF FAIL pca_top (not signed off): 22 passed; failed: ir, clocks, levels; open: gatesim, size,
+   slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 - Slack: setup -63.7 ps at SS in ``func`` and ``clusters_off``, from ``u_dispatch.list_taken[0]_reg``
   to a lane record through a string of BUFx2 fanout stages and an SLVT NAND2x1 that drives 32.9 fF at
@@ -139,6 +144,10 @@ Sign-off of T22 (T22S)
   0 ns in every run, before reset; the arming at the first reset cured that. The cause of the spurious
   credit was not found in this pass; it is listed as a possible fault after power-up.
 - Size stays open (72,757 cells against 54,000).
+- DRC passes on the redrawn grid and the routed top (3 of 3 items, 5,331 s), as do LVS, routing and the
+  goals. ``levels`` failed in T22S for the cluster's GDS (below); with C10's GDS put back it passes in
+  the partial run. ``--record`` wrote T22S's 22 figures to ``runs/signoff.csv``; its ``power_mw``
+  (104.8 mW) leaves out the clusters for the same reason, and the partial run reads 319.64 mW.
 
 The cluster's GDS. ``make final-pca_top gds-pca_top`` ran the cluster's final stage and GDS again,
 though nothing they read had changed: the same make behaviour as the cluster's views (a rule that meets
@@ -157,7 +166,11 @@ Own checks on T22:
 - The top's hand-off views were written from T22 and checked (H2, ``make handoff-pca_top
   HANDOFF_FROM=existing HANDOFF_RUN_pca_top=T22``); the manifest names T22 and commit 6dc1342 with the
   working tree's document changes.
-- Flat timing, SLVT share and the clock report were not run on T22 in this pass.
+- Flat timing fails on T22S's and C10's sign-off folders (F4, ``make -j3 flat-timing``): setup -63.7 ps
+  at SS in ``func`` and ``clusters_off`` (the top's own dispatcher path) and -13.4 ps in ``scan_shift``;
+  hold -12.9 ps at FF in ``clusters_off`` and -1.0 ps at FF in ``func`` and ``scan_shift``; every other
+  session corner meets (func SS hold +8.6 ps). No path into or out of the clusters leads.
+- SLVT share and the clock report were not run on T22 in this pass.
 
 Not run
 -------
@@ -165,4 +178,4 @@ Not run
 - The ECO stage on T22 (a full detailed route after the repair, about 2 h 15 min at fourteen threads),
   and with it a sign-off run of a repaired top.
 - ``make signoff`` at both levels from a clean checkout.
-- Flat timing, SLVT share and clock report on T22.
+- SLVT share and clock report on T22.

@@ -465,9 +465,10 @@ Bench and model runs:
    * - T22S
      - ``signoff run signoff/pca_top.toml -j 14 --record`` on T22's layout with C10's views
      - 6dc1342 (the current RTL)
-     - ends open (slack, electrical, gatesim, size); clocks, IR (VDD 1.58%, VDDS 1.86%, VSS 1.74% with
-       the clusters' power, ``--only power,ir,levels``) and LVS pass; DRC not ended when this was written
-       (``runs/fifth_pass.rst``)
+     - ``SIGNOFF FAIL``: 22 checks pass (DRC, LVS and routing among them); slack, electrical, gatesim and
+       size open; clocks and ir fail only on their stale pending rows (removed); levels fails on the
+       cluster's GDS streamed again after C10's run; with C10's GDS back, ``--only power,ir,levels``
+       passes (VDD 1.58%, VDDS 1.86%, VSS 1.74%, 319.64 mW) (``runs/fifth_pass.rst``)
    * - M1
      - ``formal/run_models.sh``
      - 03bb442
@@ -551,6 +552,11 @@ Own checks (each is described, with its bad case, in the document named):
      - T15 and C6, routed
      - fails: func setup -174.0 ps at SS (``fetch_rsp_data[45]`` into ``u_cluster1``), hold -0.02 ps at
        FF on one scan input; scan_shift setup -15.5 ps at SS (``presetn`` to ``apb_prdata[21]``)
+   * - F4
+     - flat timing, ``make -j3 flat-timing`` on the sign-off runs T22S and C10
+     - T22 and C10, routed
+     - fails: setup -63.7 ps at SS in func and clusters_off (the top's dispatcher path), -13.4 ps in
+       scan_shift; hold -12.9 ps at FF in clusters_off, -1.0 ps at FF in func and scan_shift
    * - S7
      - scan shift, ``scripts/scan_shift.py`` on T19's tree database (its leaf nets renamed apart from their
        buffers) with C6's
