@@ -40,10 +40,12 @@ INPUTS_cts = flow/cts.tcl build/$(1)/place.odb $(call FINISH,$(1))
 INPUTS_global_route = flow/global_route.tcl build/$(1)/cts.odb $(call FINISH,$(1))
 INPUTS_route = flow/route.tcl build/$(1)/global_route.odb $(call FINISH,$(1))
 INPUTS_eco = flow/eco.tcl build/$(1)/route.odb $(call FINISH,$(1))
-# The final stage takes the routed database. The ECO stage (make eco-LEVEL)
-# repairs a routed database and routes every signal net again, a full
-# detailed route (74 to 108 minutes at the top); FINAL_SOURCE_pca_top=eco on
-# make's command line takes its database instead.
+# The final stage takes the routed database at the cluster, and at the top
+# the ECO stage's (make eco-LEVEL), which repairs the routed database and
+# routes every signal net again, a full detailed route (2 h 15 min at the top
+# on 14 threads). FINAL_SOURCE_LEVEL=route or eco on make's command line
+# picks the other one.
+FINAL_SOURCE_pca_top ?= eco
 FINAL_SOURCE = $(or $(FINAL_SOURCE_$(1)),route)
 INPUTS_final = flow/final.tcl build/$(1)/$(call FINAL_SOURCE,$(1)).odb
 
@@ -122,8 +124,14 @@ build/%/route.odb: build/%/route.hash
 build/%/eco.odb: build/%/eco.hash
 	$(call RUN,$(OPENROAD) flow/eco.tcl,eco)
 
-build/%/final.odb build/%/final.def build/%/final.v: build/%/final.hash
+# The netlist, written first, takes the hash; the DEF and the database follow
+# it with no recipe, as the cluster's views follow its LEF. As one grouped
+# rule, make ran the stage again when a second target met the remade hash
+# (the cluster's GDS streamed again by make gds-pca_top).
+build/%/final.v: build/%/final.hash
 	$(call RUN,SOURCE=$(call FINAL_SOURCE,$*) $(OPENROAD) flow/final.tcl,final)
+
+build/%/final.def build/%/final.odb: build/%/final.v ;
 
 # GDS
 KLAYOUT_TECHNOLOGY = $(PLATFORM)/KLayout/asap7.lyt

@@ -434,3 +434,17 @@ does not fix, and has not had a review of its own yet.
        port registers within 38.6 ps of their mean, 5,483 hold buffers against 5,971, every SRAM input
        with 20 ps of hold slack at FF (K5, K6).
      - K2 to K7 (``runs/clock_tree.rst``); routed and signed off in no layout yet
+   * - X17
+     - The power sequencer stops a cluster's clock in the cycle in which it asserts the cluster's reset,
+       and the core reset does the same, so the cluster's registered reset and input registers keep the
+       values of their last edge; the first edge after the clock starts again finds them as they were.
+       From a start with every register at one, or the third random draw, a stale credit met full
+       credits on that edge and the cluster's credit checks stopped the top's ``gatesim`` 191 to 639 ns
+       in (T22S, 2 of 24). The edge does no harm in the design: the cluster stays isolated and its
+       channels held in reset for the sequencer's 16 reset cycles.
+     - medium
+     - The cluster disarms its units' checks when its reset port falls, and they arm again at an edge
+       that carries the reset (``pca_cluster``, Check arming). Synthesis never reads the block, and both
+       levels' synthesized netlists are byte-identical to those before it.
+     - G2 (the top's RTL bench from a start at one and from each random draw, 60 of 60 runs, against 11
+       failing before); the top's ``gatesim`` after T23

@@ -144,6 +144,12 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# The repaired database is judged, with the routed nets' parasitics and the
+# estimates of the new ones, and kept, so that the detailed route can start
+# again from it.
+report_stage eco_repaired
+write_db $build_dir/tmp/eco_repaired.odb
+
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 set violations [detailed_route_num_drvs]

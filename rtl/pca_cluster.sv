@@ -37,6 +37,13 @@ module pca_cluster #(
 );
 
   // BOUNDARY REGISTERS
+  // The power sequencer stops this clock in the cycle in which it asserts
+  // rst_n, and the core reset does the same, so the registered reset and the
+  // input registers keep the values of their last edge. The first edge after
+  // the clock starts again finds them as they were (or as the rail left them),
+  // and only the next edges carry the reset; the sequencer gives 16 of them,
+  // with the cluster isolated and its channels held in reset. The units'
+  // checks are therefore disarmed in simulation when rst_n falls.
   logic rst;
   logic [5:0] c_in;
   logic [6:0] c_out;

@@ -148,13 +148,21 @@ module pca_cluster_intake #(
   end
 `else
   // The checks wait until the module has seen its reset, so that a start from
-  // random state cannot trip them before the reset has arrived.
+  // random state cannot trip them before the reset has arrived. They are
+  // disarmed again when the cluster's reset port falls, since the first edge
+  // after its clock starts again finds the registers as they were (pca_cluster,
+  // Boundary registers); the upward name serves simulation only, and two
+  // blocks write the flag.
   logic checks_armed = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst) begin
       checks_armed <= 1'b1;
     end
+  end
+
+  always @(negedge pca_cluster.rst_n) begin
+    checks_armed = 1'b0;
   end
 
   always_ff @(posedge clk) begin
