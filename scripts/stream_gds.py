@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import pya
@@ -28,9 +29,67 @@ for cell in layout.each_cell():
 for stream in streams:
     layout.read(stream)
 
+# A wire that ends a few nanometres past its last vertex, with no extension
+# ("( 204630 * ) ( 204633 * 0 )"), is two segments in the database: the first
+# keeps its half-width extension beyond the vertex. KLayout reads the two as
+# one path that ends at the second point, so the database's metal past it was
+# missing from the GDS (T23S, 24 places). The extension goes back as a square
+# of the wire's width around the vertex.
+ROUTING_LAYERS = {f"M{level}": (gds, width) for level, gds, width in (
+    (1, 19, 18), (2, 20, 18), (3, 30, 18), (4, 40, 24), (5, 50, 24), (6, 60, 32),
+    (7, 70, 32), (8, 80, 40), (9, 90, 40))}
+POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+(-?\d+))?\s*\)|(\S+)")
+
+
+def wire_end_squares(text):
+    start = text.index("\nNETS ")
+    section = text[start:text.index("\nEND NETS", start)]
+    squares = []
+    for statement in re.split(r"\+ (?:ROUTED|FIXED|COVER)\b|\bNEW\b", section)[1:]:
+        words = statement.split(None, 1)
+        if not words or words[0] not in ROUTING_LAYERS:
+            continue
+        layer, last, after_via = words[0], None, False
+        for match in POINT.finditer(words[1] if len(words) > 1 else ""):
+            x, y, extension, word = match.groups()
+            if word is not None:
+                if word in (";", "+", "-") or not word.upper().startswith("VIA"):
+                    if word in (";", "+", "-"):
+                        break
+                    continue
+                pair = re.match(r"VIA(\d)(\d)", word.upper())
+                if pair:
+                    lower, upper = f"M{pair.group(1)}", f"M{pair.group(2)}"
+                    layer = upper if layer == lower else lower
+                after_via = True
+                continue
+            if last is None:
+                last = (int(x), int(y))
+                after_via = False
+                continue
+            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            gds, width = ROUTING_LAYERS[layer]
+            distance = abs(point[0] - last[0]) + abs(point[1] - last[1])
+            if extension == "0" and not after_via and 0 < distance < width // 2:
+                squares.append((gds, last, width))
+            last, after_via = point, False
+    return squares
+
+
 result = pya.Layout()
 result.dbu = layout.dbu
-result.create_cell(top_name).copy_tree(top)
+result_top = result.create_cell(top_name)
+result_top.copy_tree(top)
+
+with open(definition) as stream_text:
+    definition_text = stream_text.read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition_text).group(1))
+squares = wire_end_squares(definition_text)
+for gds, (x, y), width in squares:
+    half = width / 2 / units
+    box = pya.DBox(x / units - half, y / units - half, x / units + half, y / units + half)
+    result_top.shapes(result.layer(gds, 0)).insert(box)
+print(f"{len(squares)} wire-end extensions added")
 
 # The kit's SRAMs are abstracts with no layout, so their cells stay empty.
 errors = 0
