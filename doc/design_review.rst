@@ -447,4 +447,5 @@ does not fix, and has not had a review of its own yet.
        that carries the reset (``pca_cluster``, Check arming). Synthesis never reads the block, and both
        levels' synthesized netlists are byte-identical to those before it.
      - G2 (the top's RTL bench from a start at one and from each random draw, 60 of 60 runs, against 11
-       failing before); the top's ``gatesim`` after T23
+       failing before); C10S (the cluster's sign-off, ``SIGNOFF PASS``); T23S (the top's ``gatesim``, 24
+       of 24)

@@ -9,12 +9,15 @@ rails are 0.7 V and share ``VSS``.
 The views described here come from two layouts. The cluster's is run C6, which the sign-off command
 passes (C7, and C8 on the current RTL); C10 and the release runs R1 and R2 rebuilt it by ``make`` with
 the same netlist and timing models, and R1 and R2 wrote and checked its views again from a clean
-checkout; R2 is release 1.0 of the cluster (``SIGNOFF PASS`` with the release bars, commit 16d3714). The top's views
-are run T22's (H2), the first routed layout of the current RTL, whose sign-off run T22S ends open (see
-Open misses); they carry the redrawn grid and 78 scan port pairs, numbered as the tables below give
-them. The tables of clock arrivals, view sizes, the SDC comparison and the view checks further down
-were measured on the earlier top layout T15 (the RTL before the last batch, 77 scan port pairs) and
-have not been measured again on T22; H2's checks of T22's views passed.
+checkout; R2 is release 1.0 of the cluster (``SIGNOFF PASS`` with the release bars, commit 16d3714),
+and C10S passes its sign-off again on the current RTL, whose only change since is in simulation-only
+checks. The top's views are run T22's (H4), the first routed layout of the current RTL, whose sign-off
+run T22S ends open (see Open misses) with DRC, LVS and routing passing. T23, T22 through the ECO stage,
+meets setup in ``func`` and hold but lost the router's patches and fails routing and DRC (T23S), so its
+views (H3) were replaced. The views carry the redrawn grid and 78 scan port pairs, numbered as the
+tables below give them. The clock arrivals, view sizes and view checks below are T22's; the SDC
+comparison further down was measured on the earlier top layout T15 (the RTL before the last batch, 77
+scan port pairs) and has not been measured again.
 
 Clocks
 ------
@@ -192,7 +195,7 @@ The grid and bumps above are T15's. They dropped too far (``VSS`` 5.29% in
 T15S), and the flow now draws them anew (``doc/power.rst``, Power grid): over each cluster a
 chessboard of four ``VDDS`` and four ``VSS`` bumps and M7 to M9 for those two nets alone, and over the
 spine and flanks M8 and M9 for ``VDD`` and ``VSS`` alone, which gives 14 ``VDD``, 16 ``VDDS`` and 30
-``VSS`` bumps. T22 and its views carry that grid.
+``VSS`` bumps. T22, T23 and T22's views carry that grid.
 
 Pins
 ----
@@ -292,28 +295,26 @@ mean, and the standalone SDC names it as the ``-reference_pin`` of every input a
      - as ``func``
 
 A 400 ps input budget thus leaves 888 - 400 - 27 = 461 ps inside the top, counted from the mean
-arrival and before derates. The
-reference registers and mean arrivals on T15's layout, with its parasitics, are:
+arrival and before derates. Sign-off picks the reference register in each corner's session. On T22's
+layout, with its parasitics, the port registers' clock arrivals in T22S were (the same in all three
+modes, the ``scan_shift`` mode counting one ``clk`` port register fewer):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Modes
-     - Reference pin
-     - Mean arrival, slow and fast corner (ps)
+     - Port registers
+     - Mean arrival at SS, TT, FF (ps)
+     - Spread from the mean, worst register (ps)
    * - ``clk``
-     - ``func``, ``clusters_off``
-     - ``u_coalesce.weight_base[27]_reg/CLK``
-     - 474.7, 285.7
-   * - ``clk``
-     - ``scan_shift``
-     - ``u_dispatch.g_lane[1].u_lane.record[152]_reg/CLK``
-     - 478.6, 289.2
+     - 1,317
+     - 439.0, 330.7, 269.1
+     - 37.5 at SS (``u_point_engine.u_distance_array.coordinate_read_data[504]_reg``), 32.6 at FF
+       (``u_axi.u_read.u_r_slice.entries[141]_reg``)
    * - ``pclk``
-     - all
-     - ``apb_pready_reg/CLK``
-     - 244.6, 149.7
+     - 86
+     - 286.8, 214.8, 174.5
+     - 11.7 at SS (``apb_prdata[24]_reg``)
 
 The cluster's pins are budgeted against the same kind of reference (``fetch_rsp_data_q[62]_reg/CLK``
 on C6, mean arrival 263.7 ps slow and 152.9 ps fast): 450 ps for inputs and 588 ps for outputs in
@@ -328,14 +329,23 @@ the views follow the stage files, and make first brings the flow up to date. Wit
 run's folder, for example): each gets a rule that only checks that it exists, so make never starts the
 flow or writes through a link, while the views still follow the files' dates. Note that the default
 mode must not be used on linked files, because the flow would then rewrite them through the links.
-``HANDOFF_RUN_LEVEL`` names the run in the manifest. This hand-off was built with
+``HANDOFF_RUN_LEVEL`` names the run in the manifest. The cluster's views were built with
 
 .. code-block:: sh
 
    make handoff HANDOFF_FROM=existing HANDOFF_RUN_pca_cluster=C6 HANDOFF_RUN_pca_top=T15 THREADS=2
 
-on the databases of C6 and T15 linked into ``build/``. The top's abstract and timing models did not
-exist and were written by the usual abstract rule from T15's database.
+on the databases of C6 and T15 linked into ``build/`` (and again from a clean checkout in R2), the
+top's with
+
+.. code-block:: sh
+
+   make handoff-pca_top FINAL_SOURCE_pca_top=route HANDOFF_RUN_pca_top=T22 THREADS=4 -o build/pca_cluster/final.gds
+
+on T22's make-built databases (the final stage run again from T22's routed database), which wrote the
+top's abstract and timing models by the usual abstract rule and streamed the GDS with the wire-end
+squares of ``scripts/stream_gds.py`` (H4); ``-o`` keeps C10's cluster GDS, whose sign-off run judged
+it, since the cluster's DEF has no wire end that the stream lost.
 
 .. list-table::
    :header-rows: 1
@@ -344,52 +354,52 @@ exist and were written by the usual abstract rule from T15's database.
      - Content
      - Written from
      - ``pca_cluster`` (C6)
-     - ``pca_top`` (T15)
+     - ``pca_top`` (T23)
    * - ``LEVEL.gds``
      - layout with the cells and blocks merged in
      - ``final.gds``
      - 68.6 MB
-     - 218.3 MB
+     - 209.5 MB
    * - ``LEVEL.lef``
      - abstract
      - ``abstract.lef``
      - 63 kB
-     - 196 kB
+     - 207 kB
    * - ``LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - timing models at SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.70 V 25 C
      - ``abstract_CORNER.lib``
      - 308 kB each
-     - 897 kB each
+     - 898 to 900 kB each
    * - ``LEVEL.v``
      - netlist without supply pins, without fill, decaps and taps
      - ``final.v``
      - 5.4 MB
-     - 11.9 MB
+     - 12.1 MB
    * - ``LEVEL_pg.v``
      - the same netlist with supply pins
      - ``final.odb``
      - 6.9 MB
-     - 14.6 MB
+     - 15.0 MB
    * - ``LEVEL.spef``
      - parasitics, one set for every corner
      - ``final.spef``
      - 80.2 MB
-     - 161.5 MB
+     - 160.2 MB
    * - ``LEVEL_MODE.sdc``
      - standalone constraints of each mode
      - ``final.odb``, ``final.spef``, ``constraints/``
      - 156 kB each (``func``, ``scan_shift``)
-     - 491 kB each (``func``, ``clusters_off``), 521 kB (``scan_shift``)
+     - 517 kB each (``func``, ``clusters_off``), 548 kB (``scan_shift``)
    * - ``LEVEL.upf``
      - power intent (``VDDS`` and ``VSS`` at the cluster, all three rails at the top)
      - ``upf/``
      - 0.7 kB
-     - 1.9 kB
+     - 2.8 kB
    * - ``LEVEL_pins.tsv``
      - every pin shape with its edge, layer and centre, in order along each edge
      - ``final.odb``
      - 16 kB
-     - 51 kB
+     - 55 kB
    * - ``MANIFEST.txt``, ``README.txt``
      - run, commit, sources and sha256, and a description of the files
      - ``scripts/handoff_manifest.py``
@@ -406,7 +416,7 @@ Parasitics. The kit has one set of extraction rules (``rcx_patterns.rules``, one
 process corners), so one SPEF is handed off for every corner. The sign-off command also extracts once
 with those rules and writes the same file as ``SS.spef``, ``FF.spef`` and ``TT.spef``, which compare
 equal in C7 and T13S. The cluster's SPEF equals C7's ``SS.spef`` but for its date line. The top's SPEF
-is the final stage's extraction of T15.
+is the final stage's extraction of T22.
 
 Constraints. Each mode's SDC is written by OpenSTA's ``write_sdc`` after the mode's committed
 constraints (which source ``constraints/derates.sdc`` and the sign-off's clock arrival procedures) are
@@ -453,17 +463,17 @@ Checks on the built views (``make handoff-check-LEVEL``, logs in ``build/handoff
    * - Check
      - Rule
      - ``pca_cluster`` (C6)
-     - ``pca_top`` (T15)
+     - ``pca_top`` (T23)
    * - Liberty
      - each corner's view reads in sta with the level as its only cell, its pins are the netlist's
        ports plus the UPF's supply ports, and the mean of its delay tables orders the corners fast,
        typical, slow
      - pass, 382 pins (380 ports, ``VDDS``, ``VSS``), means 229.4, 291.4, 397.3 ps
-     - pass, 1,179 pins (1,176 ports, ``VDD``, ``VDDS``, ``VSS``), means 424.3, 526.3, 704.8 ps
+     - pass, 1,181 pins (1,178 ports, ``VDD``, ``VDDS``, ``VSS``), means 422.0, 524.4, 702.4 ps
    * - Netlist
      - links in sta with the kit's slow views, the SRAMs' views and the cluster's handed-off view
      - pass, 49,620 instances
-     - pass, 92,159 instances
+     - pass, 93,921 instances
    * - SDC
      - holds no sourced file, variable, expression or absolute path, reads back in a fresh sta session
        with the netlist with no warning or error, and ``check_setup`` finds no port without a delay, no
@@ -488,9 +498,9 @@ as the cluster's, and on the cluster's slow view given as its fast one. The clus
 timing model, written again from C6's database by ``flow/abstract.tcl``, equal the handed-off files
 byte for byte.
 
-In the top's ``scan_shift`` session, ``check_setup`` counts 5,692 endpoints without a check (5,415
-``SI`` pins and 277 ports). OpenSTA passes no clock edge through an ICG whose SE is held high, so the
-registers behind the clock gates are untimed there. Sign-off times them.
+In the top's ``scan_shift`` session (T23), ``check_setup`` counts 4,752 endpoints without a check
+(4,701 ``SI`` pins and 51 ports). OpenSTA passes no clock edge through an ICG whose SE is held high, so
+the registers behind the clock gates are untimed there. Sign-off times them.
 
 Limits of the views:
 
@@ -508,27 +518,32 @@ Limits of the views:
 Open misses
 -----------
 
-The cluster passes sign-off (C8, C10). The top's views come from T22, the first routed layout of the
-current RTL, with no ECO, whose sign-off run T22S ends with the misses below open, as the pending list
-states them (``runs/fifth_pass.rst``). The current RTL's ports keep T15's names, but ``scan_in`` and
-``scan_out`` have 78 bits: chains 0 to 28 on ``clk``, chain 29 on ``pclk`` and chains 30 + 12k to 41 +
-12k through cluster k.
+The cluster passes sign-off (C8, C10, and C10S on the current RTL). The top's views come from T22,
+the first routed layout of the current RTL, with no ECO, whose sign-off run T22S ends with the misses
+below open (``runs/fifth_pass.rst``); the ECO run T23 shows how far a repair closes them, but its own
+layout fails routing and DRC (``runs/sixth_pass.rst``). The current RTL's ports keep T15's names, but
+``scan_in`` and ``scan_out`` have 78 bits: chains 0 to 28 on ``clk``, chain 29 on ``pclk`` and chains
+30 + 12k to 41 + 12k through cluster k.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - As it stands
+     - In T22's views (T22S), and after the ECO stage (T23S)
    * - slack
      - T22S: setup -63.7 ps at SS (the dispatcher's list to its lane records, 265 endpoints), hold
-       -13.4 ps at FF on three ``m_axi_rdata`` inputs into the R slice
+       -13.4 ps at FF on three ``m_axi_rdata`` inputs into the R slice. T23S: setup -12.3 ps at SS in
+       ``scan_shift`` alone (``rst_n``), hold passes
    * - electrical
      - T22S: 270 pins over the 320 ps slew limit at SS (worst 464.3 ps, the fetch pair stages' data
-       inverters), one or two over the capacitance limit (93.75 fF against 92.16 fF)
+       inverters), one or two over the capacitance limit (93.75 fF against 92.16 fF). T23S: 54 slew
+       pins, one capacitance pin at FF, and in ``scan_shift`` four ``scan_out`` gates over their
+       capacitance limit and 38 ``scan_out`` ports driven with no buffer
    * - gatesim
-     - T22S: 2 of 24 items; the clusters' credit checks fire after reset in the all-ones and third
-       random start states, cause not found
+     - T22S: 2 of 24 items, the clusters' credit checks judging the first edge after a clock restart;
+       the checks are disarmed there now (review X17), and T23S passes 24 of 24
    * - flat timing
-     - F4: setup -63.7 ps at SS, hold -12.9 ps at FF in ``clusters_off`` (the R slice inputs)
+     - F4 (T22): setup -63.7 ps at SS, hold -12.9 ps at FF in ``clusters_off`` (the R slice inputs).
+       F5 (T23): setup -13.2 ps at SS on ``m_axi_rvalid`` and -12.3 ps on ``rst_n``, hold passes
    * - size
      - 72,757 cells (sign-off's count) against 54,000

@@ -155,9 +155,13 @@ detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -o
 set violations [detailed_route_num_drvs]
 puts "detailed route violations: $violations"
 
+# CHECKPOINT
+# Extraction drops the router's patches, so the database is written before
+# the report's extraction (as in the final stage). T23's was written after
+# it, and sign-off found 60,588 V1 enclosures on M2 and 9,578 corner spacings
+# open that the patches had closed.
+write_db $build_dir/eco.odb
+
 # REPORTS
 read_routed_parasitics $build_dir/tmp/eco.spef
 report_stage eco
-
-# CHECKPOINT
-write_db $build_dir/eco.odb

@@ -356,6 +356,21 @@ overflow and DRC are not measured before clock tree synthesis and routing, so th
      - 0
      - 93,676
      - 14,469
+   * - T23
+     - pca_top
+     - 8112f63 (RTL as T21 in synthesis), ``make eco-pca_top THREADS=14`` on T22's routed database,
+       then ``make final-pca_top gds-pca_top THREADS=6``
+     - ECO stage, routed, final and GDS: 159 slew repairs, 44 resized for setup, 158 hold buffers,
+       every signal net routed again, 0 violations after eight rounds (31,103 to 0) in 2 h 06 min, peak
+       36.3 GB; the database was written after an extraction that dropped the router's patches, so
+       its routing fails sign-off (T23S)
+     - +3.3 (routed, extracted); -12.3 at sign-off in scan_shift, func passes (T23S)
+     - 0.0 (routed, extracted)
+     - passes at sign-off (T23S)
+     - 0, 0
+     - 0
+     - 93,908
+     - see T23S
 
 Run T4 (``make place-pca_top`` on f9deb35, 77 scan ports, repair again after legalization) placed the top
 with WNS -16.9 ps, TNS -914.0 ps, 79,271 cells and 64.8% of the core (``pca_top_place.txt``).
@@ -469,6 +484,31 @@ Bench and model runs:
        size open; clocks and ir fail only on their stale pending rows (removed); levels fails on the
        cluster's GDS streamed again after C10's run; with C10's GDS back, ``--only power,ir,levels``
        passes (VDD 1.58%, VDDS 1.86%, VSS 1.74%, 319.64 mW) (``runs/fifth_pass.rst``)
+   * - G2
+     - the top's RTL bench as the sign-off command builds it, all 12 tests from the bench's start, all
+       ones (``+verilator+rand+reset+1``) and the three random draws of ``gatesim``
+     - 8112f63 (the cluster's checks disarmed when its reset port falls, review X17)
+     - 60 of 60 runs pass; before the change 11 of the 12 all-ones runs failed on the clusters' credit
+       checks (``runs/sixth_pass.rst``)
+   * - C10S
+     - ``signoff run signoff/pca_cluster.toml -j 8 --record`` on C10's layout, views and GDS
+     - 8112f63
+     - ``SIGNOFF PASS``, 28 checks, ``gatesim`` 22 of 22, setup +0.7 ps, hold +5.0 ps, 53.718 mW, 17 min
+   * - T23S
+     - ``signoff run signoff/pca_top.toml -j 10 --record`` on T23's layout with C10's views and C10S
+     - 8112f63
+     - ``SIGNOFF FAIL``: 22 checks pass; setup in func and clusters_off (+3.3 ps at SS) and hold at
+       every corner (+9.0 ps at FF) pass, ``gatesim`` 24 of 24 (fails only on its stale pending row,
+       removed), IR (VDD 1.57%, VDDS 1.86%, VSS 1.74%, 319.6 mW); open: slack (-12.3 ps at SS in
+       scan_shift), electrical (54 slew pins), size; failed: ``routing`` and ``drc`` (72,693 router-rule
+       markers, 66,320 DRC markers: minimum areas, corner spacings and V1 enclosures, the router's patches
+       lost when the ECO stage wrote its database after an extraction) and ``lvs`` (24 M2 wire ends
+       missing from the GDS); 7,182 s (``runs/sixth_pass.rst``)
+   * - T23L
+     - ``signoff run signoff/pca_top.toml --only lvs`` on T23's layout with the GDS streamed again by
+       031c2dd's ``scripts/stream_gds.py`` (a worktree whose build folder links T23's files)
+     - 031c2dd
+     - ``lvs`` passes, 7 of 7 items (``gds/wires`` among them), 1,551 s; the other checks were not run
    * - M1
      - ``formal/run_models.sh``
      - 03bb442
@@ -640,6 +680,37 @@ Own checks (each is described, with its bad case, in the document named):
      - passes: no top output or stream bit unknown at 10,153 output checks and 5,113 stream beats, 762
        cycles with ``VDDS`` down, the 256-point frame after restore right in every beat (3, 48 and 576);
        1,774 s of simulation
+   * - S11
+     - scan shift, ``make scan-shift-pca_top`` on the final databases
+     - T23 and C10, routed
+     - every chain passes (78 chains, 17,356 flops of the top, 6,495 in each cluster), 437 s
+   * - P11
+     - power-off simulation, ``make power-off-netlist`` (final netlists)
+     - T23 and C10, routed
+     - passes: no top output or stream bit unknown at 10,153 output checks and 5,113 stream beats, 762
+       cycles with ``VDDS`` down, the 256-point frame after restore right in every beat (3, 48 and 576);
+       1,762 s of simulation
+   * - K9
+     - SLVT share and clock report, ``make slvt-pca_top clock-report-pca_top``
+     - T23, routed
+     - SLVT 1.2% (1,109 of 93,908 logic cells); ``clk`` registers 424.6 to 529.7 ps at SS (mean 468.9,
+       skew 105.1 ps), cluster clock pins 263.7 to 313.9 ps against a target of 249.4 ps (offsets 14.2
+       to 64.4 ps, ``u_cluster2`` the latest); at FF 153.7 to 183.1 ps against 147.4 ps
+   * - H3
+     - hand-off views, ``make handoff-pca_top HANDOFF_RUN_pca_top=T23 THREADS=2`` and their checks
+     - T23, routed
+     - every view of the top written from T23 and checked (Liberty of three corners with 1,181 pins,
+       SDC of each mode read back, netlists of 93,921 instances linked, LEF and GDS, the clusters in the
+       top's GDS equal to the cluster's own); the manifest names T23 and d8d9d46 with local changes
+       (the cluster's sign-off record in ``runs/signoff.csv``); its GDS is T23's first stream, whose
+       routing fails sign-off (T23S), so H4 replaced these views
+   * - F5
+     - flat timing, ``make -j3 flat-timing`` on the sign-off runs T23S and C10S
+     - T23 and C10, routed
+     - fails: setup -13.2 ps at SS in func (``m_axi_rvalid`` into the R slice, through two hold delay
+       cells, counted from the flat run's reference arrival of 496.8 ps against the
+       register's 427.0 ps) and -12.3 ps in scan_shift (``rst_n`` to ``pe_b_valid_reg``); clusters_off
+       passes at SS (+3.3 ps); hold passes in every mode at SS and FF (worst +5.0 ps at FF)
    * - F1
      - four-state simulation and the bad cases (``doc/checks.rst``)
      - 3a63a6f
