@@ -354,12 +354,12 @@ it, since the cluster's DEF has no wire end that the stream lost.
      - Content
      - Written from
      - ``pca_cluster`` (C6)
-     - ``pca_top`` (T23)
+     - ``pca_top`` (T22)
    * - ``LEVEL.gds``
      - layout with the cells and blocks merged in
      - ``final.gds``
      - 68.6 MB
-     - 209.5 MB
+     - 221.0 MB
    * - ``LEVEL.lef``
      - abstract
      - ``abstract.lef``
@@ -379,17 +379,17 @@ it, since the cluster's DEF has no wire end that the stream lost.
      - the same netlist with supply pins
      - ``final.odb``
      - 6.9 MB
-     - 15.0 MB
+     - 14.9 MB
    * - ``LEVEL.spef``
      - parasitics, one set for every corner
      - ``final.spef``
      - 80.2 MB
-     - 160.2 MB
+     - 160.1 MB
    * - ``LEVEL_MODE.sdc``
      - standalone constraints of each mode
      - ``final.odb``, ``final.spef``, ``constraints/``
      - 156 kB each (``func``, ``scan_shift``)
-     - 517 kB each (``func``, ``clusters_off``), 548 kB (``scan_shift``)
+     - 497 kB each (``func``, ``clusters_off``), 526 kB (``scan_shift``)
    * - ``LEVEL.upf``
      - power intent (``VDDS`` and ``VSS`` at the cluster, all three rails at the top)
      - ``upf/``
@@ -463,17 +463,17 @@ Checks on the built views (``make handoff-check-LEVEL``, logs in ``build/handoff
    * - Check
      - Rule
      - ``pca_cluster`` (C6)
-     - ``pca_top`` (T23)
+     - ``pca_top`` (T22, H4)
    * - Liberty
      - each corner's view reads in sta with the level as its only cell, its pins are the netlist's
        ports plus the UPF's supply ports, and the mean of its delay tables orders the corners fast,
        typical, slow
      - pass, 382 pins (380 ports, ``VDDS``, ``VSS``), means 229.4, 291.4, 397.3 ps
-     - pass, 1,181 pins (1,178 ports, ``VDD``, ``VDDS``, ``VSS``), means 422.0, 524.4, 702.4 ps
+     - pass, 1,181 pins (1,178 ports, ``VDD``, ``VDDS``, ``VSS``), means 421.1, 523.3, 700.9 ps
    * - Netlist
      - links in sta with the kit's slow views, the SRAMs' views and the cluster's handed-off view
      - pass, 49,620 instances
-     - pass, 93,921 instances
+     - pass, 93,689 instances
    * - SDC
      - holds no sourced file, variable, expression or absolute path, reads back in a fresh sta session
        with the netlist with no warning or error, and ``check_setup`` finds no port without a delay, no
@@ -498,7 +498,7 @@ as the cluster's, and on the cluster's slow view given as its fast one. The clus
 timing model, written again from C6's database by ``flow/abstract.tcl``, equal the handed-off files
 byte for byte.
 
-In the top's ``scan_shift`` session (T23), ``check_setup`` counts 4,752 endpoints without a check
+In the top's ``scan_shift`` session (T22, H4), ``check_setup`` counts 4,752 endpoints without a check
 (4,701 ``SI`` pins and 51 ports). OpenSTA passes no clock edge through an ICG whose SE is held high, so
 the registers behind the clock gates are untimed there. Sign-off times them.
 

@@ -704,6 +704,15 @@ Own checks (each is described, with its bad case, in the document named):
        top's GDS equal to the cluster's own); the manifest names T23 and d8d9d46 with local changes
        (the cluster's sign-off record in ``runs/signoff.csv``); its GDS is T23's first stream, whose
        routing fails sign-off (T23S), so H4 replaced these views
+   * - H4
+     - hand-off views, ``make handoff-pca_top FINAL_SOURCE_pca_top=route HANDOFF_RUN_pca_top=T22
+       THREADS=4 -o build/pca_cluster/final.gds`` and their checks
+     - T22, routed (final stage run again from its routed database)
+     - every view of the top written from T22 and checked (Liberty of three corners with 1,181 pins,
+       means 421.1, 523.3 and 700.9 ps; SDC of each mode read back; netlists of 93,689 instances
+       linked; LEF and GDS, the clusters in the top's GDS equal to the cluster's handed-off GDS); the GDS carries the wire-end
+       squares (two on T22's DEF, which KLayout had not lost); the manifest names T22 and 110ee59; 20
+       min
    * - F5
      - flat timing, ``make -j3 flat-timing`` on the sign-off runs T23S and C10S
      - T23 and C10, routed

@@ -200,6 +200,18 @@ Own checks on T23
   arrival (496.8 ps) against the slice register's 427.0 ps, where sign-off's own reference passes it. In
   ``scan_shift`` the ``rst_n`` path fails by 12.3 ps, as in T23S.
 
+Hand-off views from T22 (H4)
+----------------------------
+
+T23's routing fails sign-off, so the top's views were written again from T22, the routed top whose
+layout passes DRC, LVS and routing (T22S): ``make handoff-pca_top FINAL_SOURCE_pca_top=route
+HANDOFF_RUN_pca_top=T22 THREADS=4 -o build/pca_cluster/final.gds`` ran the final stage again from
+T22's routed database, streamed the GDS with the wire-end squares (two on T22's DEF, where KLayout
+had joined no path), wrote the abstract and timing models and the other views, and checked them all
+in 20 minutes. ``-o`` kept C10's cluster GDS (sha256 58e6e5eb..., the one C10S judged), which the newer
+stream script would otherwise have written again. The manifest names T22 and commit 110ee59 with no
+local change. T22's views carry T22S's misses (``doc/integration.rst``, Open misses).
+
 Next steps
 ----------
 
