@@ -14,8 +14,9 @@ write-back credit returned while the cluster's credits are full). The same runs 
 bench (the sign-off command's RTL build of the bench, started with ``+verilator+rand+reset+1``) failed
 in the same way, so the cause lies in the RTL, not in the netlist. A monitor on cluster 0 showed it:
 
-- From the all-ones start, the cluster's clock runs at the first edge, and the cluster's registered
-  reset takes ``~rst_n`` = 0 while its credit input register stays at one.
+- From the all-ones start, the cluster's clock runs at the first edges: the registered reset, one at
+  the start, arms the checks, then takes ``~rst_n`` = 0 (the top's ``cluster_rst_n`` also starts at
+  one), while the credit input register takes the top's credit register, also one.
 - The core reset then stops the cluster's clock (its enable resets low) in the same cycle as it
   asserts ``cluster_rst_n``, so the cluster never sees that reset while its clock is stopped. The
   power sequencer does the same on the way down (``STATE_ON`` to ``STATE_DRAIN``).
