@@ -40,14 +40,18 @@ INPUTS_cts = flow/cts.tcl build/$(1)/place.odb $(call FINISH,$(1))
 INPUTS_global_route = flow/global_route.tcl build/$(1)/cts.odb $(call FINISH,$(1))
 INPUTS_route = flow/route.tcl build/$(1)/global_route.odb $(call FINISH,$(1))
 INPUTS_eco = flow/eco.tcl build/$(1)/route.odb $(call FINISH,$(1))
-INPUTS_swap = flow/swap.tcl build/$(1)/route.odb $(call FINISH,$(1))
-# The final stage takes the routed database at the cluster, and at the top
-# the Vt swap stage's (make swap-LEVEL), which gives the cells of the paths
-# that miss setup on the routed wires their SLVT twins, with no new route.
-# The ECO stage (make eco-LEVEL) repairs the routed database with new cells
-# and routes every signal net again, a full detailed route (2 h 15 min at
-# the top on 14 threads). FINAL_SOURCE_LEVEL=route, swap or eco on make's
-# command line picks another one.
+# The cluster's final stage takes its routed database. The top's chain is
+# route, eco, swap, final: the ECO stage (make eco-LEVEL) buffers the output
+# ports that logic drives and repairs the routed database under the
+# functional and scan shift constraints with new cells, then routes every
+# signal net again (a full detailed route, about 2 h at the top on 14
+# threads); the Vt swap stage (make swap-LEVEL) gives the cells of the paths
+# that still miss setup on the new wires their SLVT twins, with no new route.
+# SWAP_SOURCE_LEVEL (route or eco) and FINAL_SOURCE_LEVEL (route, eco or
+# swap) on make's command line pick another chain.
+SWAP_SOURCE_pca_top ?= eco
+SWAP_SOURCE = $(or $(SWAP_SOURCE_$(1)),route)
+INPUTS_swap = flow/swap.tcl build/$(1)/$(call SWAP_SOURCE,$(1)).odb $(call FINISH,$(1))
 FINAL_SOURCE_pca_top ?= swap
 FINAL_SOURCE = $(or $(FINAL_SOURCE_$(1)),route)
 INPUTS_final = flow/final.tcl build/$(1)/$(call FINAL_SOURCE,$(1)).odb
@@ -131,8 +135,8 @@ build/%/eco.odb: build/%/eco.hash
 	$(call RUN,$(OPENROAD) flow/eco.tcl,eco)
 
 build/%/swap.odb: build/%/swap.hash
-	$(call RUN,PHASE=extract $(OPENROAD) flow/swap.tcl,swap_extract)
-	$(call RUN,PHASE=swap $(OPENROAD) flow/swap.tcl,swap)
+	$(call RUN,SOURCE=$(call SWAP_SOURCE,$*) PHASE=extract $(OPENROAD) flow/swap.tcl,swap_extract)
+	$(call RUN,SOURCE=$(call SWAP_SOURCE,$*) PHASE=swap $(OPENROAD) flow/swap.tcl,swap)
 
 # The netlist, written first, takes the hash; the DEF and the database follow
 # it with no recipe, as the cluster's views follow its LEF. As one grouped

@@ -370,7 +370,8 @@ does not fix, and has not had a review of its own yet.
        trip grows from 7 to 8 cycles, which four credits still cover at one beat every two cycles
        (specification, Cluster boundary). macs_per_cycle is 89.24 against 89.21 before.
      - ``test=workload`` (macs_per_cycle), ``test=power``, ``test=clusters_off`` and the cluster's
-       buffer-overrun assertion in every run; no layout run yet
+       buffer-overrun assertion in every run; T27S (setup passes at SS in every mode, the stages'
+       data within the slew limit)
    * - X12
      - Synthesis merges the isolation register with the channel resets into one flop
        (``u_axi.u_write.g_wb[0].u_wb_fifo.chan_rst_reg``), so one NAND2 drives all 712 clamp enables.
@@ -382,7 +383,8 @@ does not fix, and has not had a review of its own yet.
        (``u_power_seq.g_isolate[k].isolate_held_reg``), each driving one inverter and one NAND2 to its
        cluster's 178 clamps. The power sequence is unchanged.
      - ``test=power``, ``test=power_reset``, ``test=clusters_off``, ``test=workload``; the power-off RTL
-       simulation and its open-clamp run; the synthesized netlist; no layout run yet
+       simulation and its open-clamp run; the synthesized netlist; T26S and T27S (no pin over the slew
+       limit)
    * - X13
      - The top synthesizes to 70,314 logic cells, buffers and ties aside, against the limit of 54,000.
      - high
@@ -433,7 +435,8 @@ does not fix, and has not had a review of its own yet.
        of uncertainty. On T10's placement: pins within 13.4 ps of their target, ``pclk`` slew 11.8 ps,
        port registers within 38.6 ps of their mean, 5,483 hold buffers against 5,971, every SRAM input
        with 20 ps of hold slack at FF (K5, K6).
-     - K2 to K7 (``runs/clock_tree.rst``); routed and signed off in no layout yet
+     - K2 to K7 (``runs/clock_tree.rst``); T27S (``clocks`` passes, 24 items, hold +5.5 ps at FF); on
+       T26's routed wires the cluster pins stand 14.6 to 57.0 ps after their target at SS (K10)
    * - X17
      - The power sequencer stops a cluster's clock in the cycle in which it asserts the cluster's reset,
        and the core reset does the same, so the cluster's registered reset and input registers keep the
@@ -449,3 +452,33 @@ does not fix, and has not had a review of its own yet.
      - G2 (the top's RTL bench from a start at one and from each random draw, 60 of 60 runs, against 11
        failing before); C10S (the cluster's sign-off, ``SIGNOFF PASS``); T23S (the top's ``gatesim``, 24
        of 24)
+   * - X18
+     - The global routes' estimates read faster than the wires that the detailed route draws. T22's
+       flow left no pin over the 320 ps slew limit and -9.1 ps of setup at global route (T21), and its
+       sign-off (T22S) found 270 pins over the slew limit at SS (worst 464.3 ps) and setup -63.7 ps,
+       its worst path through a NAND2x1 at 367 ps of slew.
+     - high
+     - The global-route stage repairs the top's slew to 70% of its limit, capacitance to 90% and setup
+       to 20 ps (the level's margins); the cluster's stage is unchanged. T26 left +20.1 ps at global
+       route and routed to 0 violations; its sign-off found no pin over the slew limit.
+     - T26, T26S
+   * - X19
+     - On the routed wires of T26 setup still missed by 5.6 ps on 10 endpoints, the dispatcher's lane
+       records (``u_dispatch.list_taken[0]_reg`` to ``u_dispatch.g_lane[1].u_lane.record[60]_reg``). A
+       repair with new cells needs a new detailed route, which moves the wires again (T23, T24).
+     - medium
+     - The Vt swap stage gives each LVT or RVT cell of a path under the setup margin its SLVT twin,
+       which has the same footprint and pins, so no wire moves: 86 cells, setup +5.1 ps at SS.
+     - V1, T27S (setup and hold pass in every mode at every corner), F6
+   * - X20
+     - The place stage buffers output ports while the functional constraints hold ``scan_en`` at 0,
+       and the resizer leaves a port whose driver is constant alone. The 38 cluster ``scan_out`` ports
+       leave through AND2 gates with ``scan_en``, constant in that mode, so they kept no buffer, and in
+       ``scan_shift`` two of those gates drove 111.5 fF and 104.6 fF of wire against 92.16 fF (T26S,
+       T27S; T23S: four).
+     - medium
+     - The ECO stage buffers each output port that logic drives, beside its driver, and repairs slew,
+       capacitance and setup under the ``scan_shift`` constraints as well as the functional ones, on
+       the routed database, which it then routes again in full. The place stage's order stays as it
+       is: a change there starts both levels again from placement.
+     - T28 (``runs/ninth_pass.rst``)

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/settings_finish.tcl
 source flow/checks.tcl
 
-# Vt swap on the routed database: the cells of the data paths that miss
+# Vt swap on the routed database (SOURCE: route or eco): the cells of the data paths that miss
 # setup take the SLVT twin of their master. The twins share footprint and
 # pins, so no wire moves and the route stays as it was; only the GDS
 # changes. The stage runs in two sessions, since extraction drops the
@@ -11,7 +11,7 @@ source flow/checks.tcl
 
 # LOAD
 read_corners
-read_db $build_dir/route.odb
+read_db $build_dir/$::env(SOURCE).odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
