@@ -370,8 +370,8 @@ does not fix, and has not had a review of its own yet.
        trip grows from 7 to 8 cycles, which four credits still cover at one beat every two cycles
        (specification, Cluster boundary). macs_per_cycle is 89.24 against 89.21 before.
      - ``test=workload`` (macs_per_cycle), ``test=power``, ``test=clusters_off`` and the cluster's
-       buffer-overrun assertion in every run; T27S (setup passes at SS in every mode, the stages'
-       data within the slew limit)
+       buffer-overrun assertion in every run; T27S and T29S (setup passes at SS in every mode, the
+       stages' data within the slew limit)
    * - X12
      - Synthesis merges the isolation register with the channel resets into one flop
        (``u_axi.u_write.g_wb[0].u_wb_fifo.chan_rst_reg``), so one NAND2 drives all 712 clamp enables.
@@ -383,8 +383,8 @@ does not fix, and has not had a review of its own yet.
        (``u_power_seq.g_isolate[k].isolate_held_reg``), each driving one inverter and one NAND2 to its
        cluster's 178 clamps. The power sequence is unchanged.
      - ``test=power``, ``test=power_reset``, ``test=clusters_off``, ``test=workload``; the power-off RTL
-       simulation and its open-clamp run; the synthesized netlist; T26S and T27S (no pin over the slew
-       limit)
+       simulation and its open-clamp run; the synthesized netlist; T26S, T27S and T29S (no pin over the
+       slew limit)
    * - X13
      - The top synthesizes to 70,314 logic cells, buffers and ties aside, against the limit of 54,000.
      - high
@@ -435,8 +435,9 @@ does not fix, and has not had a review of its own yet.
        of uncertainty. On T10's placement: pins within 13.4 ps of their target, ``pclk`` slew 11.8 ps,
        port registers within 38.6 ps of their mean, 5,483 hold buffers against 5,971, every SRAM input
        with 20 ps of hold slack at FF (K5, K6).
-     - K2 to K7 (``runs/clock_tree.rst``); T27S (``clocks`` passes, 24 items, hold +5.5 ps at FF); on
-       T26's routed wires the cluster pins stand 14.6 to 57.0 ps after their target at SS (K10)
+     - K2 to K7 (``runs/clock_tree.rst``); T27S and T29S (``clocks`` passes, 24 items; hold +7.2 ps at
+       FF on T29); on T29's routed wires the cluster pins stand 15.1 to 58.1 ps after their target at SS
+       (K11)
    * - X17
      - The power sequencer stops a cluster's clock in the cycle in which it asserts the cluster's reset,
        and the core reset does the same, so the cluster's registered reset and input registers keep the
@@ -481,4 +482,5 @@ does not fix, and has not had a review of its own yet.
        capacitance and setup under the ``scan_shift`` constraints as well as the functional ones, on
        the routed database, which it then routes again in full. The place stage's order stays as it
        is: a change there starts both levels again from placement.
-     - T28 (``runs/ninth_pass.rst``)
+     - T28 and T29S (``runs/ninth_pass.rst``): ``port_buffers`` passes, no pin over a capacitance or
+       slew limit in any mode

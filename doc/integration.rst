@@ -6,22 +6,18 @@ on the always-on rail ``VDD``. Four copies of the hardened ``pca_cluster`` (196.
 on the switched rail ``VDDS``, which the SoC regulator switches at the accelerator's request. Both
 rails are 0.7 V and share ``VSS``.
 
-The views described here come from two layouts. The cluster's is run C6, which the sign-off command
-passes (C7, and C8 on the current RTL); C10 and the release runs R1 and R2 rebuilt it by ``make`` with
-the same netlist and timing models, and R1 and R2 wrote and checked its views again from a clean
-checkout; R2 is release 1.0 of the cluster (``SIGNOFF PASS`` with the release bars, commit 16d3714),
-and C10S passes its sign-off again on the current RTL, whose only change since is in simulation-only
-checks. The top's views are now run T27's (H7: ``make handoff-pca_top HANDOFF_RUN_pca_top=T27
-THREADS=2``, every view check passing), T26's routed layout after the Vt swap stage, whose sign-off run
-T27S passes setup, hold, LVS, routing, clocks and IR and stays open on size and on ``scan_shift``
-capacitance and port buffers (``runs/eighth_pass.rst``); its DRC was not run. The tables below were
-measured on T22's views (H4) and have not been measured again on T27's. T22's sign-off
-run T22S ends open (see Open misses) with DRC, LVS and routing passing. T23, T22 through the ECO stage,
-meets setup in ``func`` and hold but lost the router's patches and fails routing and DRC (T23S), so its
-views (H3) were replaced. The views carry the redrawn grid and 78 scan port pairs, numbered as the
-tables below give them. The clock arrivals, view sizes and view checks below are T22's; the SDC
-comparison further down was measured on the earlier top layout T15 (the RTL before the last batch, 77
-scan port pairs) and has not been measured again.
+The views described here come from two layouts, both built by ``make`` at the committed scripts. The
+cluster's are run C13's (H6: ``make handoff-pca_cluster HANDOFF_RUN_pca_cluster=C13 THREADS=2``), whose
+sign-off run C13S ends ``SIGNOFF PASS``; C13's netlist and slow timing model equal C10's and C12's, and
+release 1.0 of the cluster (R2, commit 16d3714) wrote and checked the same netlist's views from a clean
+checkout. The top's are run T29's (H8: ``make handoff-pca_top HANDOFF_RUN_pca_top=T29 THREADS=2``, 21
+min 23 s, every view check passing): T26's routed top through the ECO stage (T28), the Vt swap stage
+(V2, no cell swapped) and the final stage. Its sign-off run T29S passes every check that it ran but
+``size`` (``runs/ninth_pass.rst``; see Open misses). Both sets of views were built in the working
+checkout, not in a clean one. The views carry the redrawn grid and 78 scan port pairs, numbered as the
+tables below give them. The clock arrivals, view sizes and view checks below are H8's and H6's, with
+T29S's clock reports; the SDC comparison further down was measured on the earlier top layout T15 (the
+RTL before the last batch, 77 scan port pairs) and on C6, and has not been measured again.
 
 Clocks
 ------
@@ -54,8 +50,7 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a synchronizer of their own
 clock: two flops with an asynchronous clear, then two plain flops. The core is in reset from the third
-rising ``clk`` edge after ``rst_n`` falls, and acts again on the fifth rising edge after it rises. In the current RTL
-(not yet in the views) the AXI handshake outputs (``m_axi_arvalid``, ``m_axi_awvalid``,
+rising ``clk`` edge after ``rst_n`` falls, and acts again on the fifth rising edge after it rises. The AXI handshake outputs (``m_axi_arvalid``, ``m_axi_awvalid``,
 ``m_axi_wvalid``, ``m_axi_rready``, ``m_axi_bready``) are cleared by ``rst_n`` at once and stay low
 until the core reset ends, as AXI4 asks of a manager. The
 same counts in ``pclk`` edges hold for ``presetn``.
@@ -74,9 +69,7 @@ same counts in ``pclk`` edges hold for ``presetn``.
      - Resets the APB side of the register bridge. An access in progress is abandoned and may or may
        not have taken effect. Core jobs, AXI traffic and the stream continue.
 
-Note that the AXI valids (``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``) take the two retiming
-edges to fall, so they can stay high for two edges after ARESETn falls (review finding V2, open). The
-``vdds_good`` synchronizer has no reset.
+The ``vdds_good`` synchronizer has no reset.
 
 Power sequence
 --------------
@@ -199,7 +192,7 @@ The grid and bumps above are T15's. They dropped too far (``VSS`` 5.29% in
 T15S), and the flow now draws them anew (``doc/power.rst``, Power grid): over each cluster a
 chessboard of four ``VDDS`` and four ``VSS`` bumps and M7 to M9 for those two nets alone, and over the
 spine and flanks M8 and M9 for ``VDD`` and ``VSS`` alone, which gives 14 ``VDD``, 16 ``VDDS`` and 30
-``VSS`` bumps. T22, T23 and T22's views carry that grid.
+``VSS`` bumps. Every top layout since T22, and T29's views, carry that grid.
 
 Pins
 ----
@@ -299,9 +292,9 @@ mean, and the standalone SDC names it as the ``-reference_pin`` of every input a
      - as ``func``
 
 A 400 ps input budget thus leaves 888 - 400 - 27 = 461 ps inside the top, counted from the mean
-arrival and before derates. Sign-off picks the reference register in each corner's session. On T22's
-layout, with its parasitics, the port registers' clock arrivals in T22S were (the same in all three
-modes, the ``scan_shift`` mode counting one ``clk`` port register fewer):
+arrival and before derates. Sign-off picks the reference register in each corner's session. On T29's
+layout, with its parasitics, the port registers' clock arrivals in T29S were (from its ``clocks``
+check, the same in ``func`` and ``clusters_off``):
 
 .. list-table::
    :header-rows: 1
@@ -312,13 +305,13 @@ modes, the ``scan_shift`` mode counting one ``clk`` port register fewer):
      - Spread from the mean, worst register (ps)
    * - ``clk``
      - 1,317
-     - 439.0, 330.7, 269.1
-     - 37.5 at SS (``u_point_engine.u_distance_array.coordinate_read_data[504]_reg``), 32.6 at FF
-       (``u_axi.u_read.u_r_slice.entries[141]_reg``)
+     - 437.4, 329.6, 268.3
+     - 40.4 at SS (``u_point_engine.u_distance_array.coordinate_read_data[504]_reg``), 31.7 at FF
+       (``u_axi.u_read.u_r_slice.entries[141]_reg``), against 44.4
    * - ``pclk``
      - 86
-     - 286.8, 214.8, 174.5
-     - 11.7 at SS (``apb_prdata[24]_reg``)
+     - 285.6, 214.0, 173.8
+     - 11.2 at SS (``apb_prdata[24]_reg``)
 
 The cluster's pins are budgeted against the same kind of reference (``fetch_rsp_data_q[62]_reg/CLK``
 on C6, mean arrival 263.7 ps slow and 152.9 ps fast): 450 ps for inputs and 588 ps for outputs in
@@ -333,23 +326,17 @@ the views follow the stage files, and make first brings the flow up to date. Wit
 run's folder, for example): each gets a rule that only checks that it exists, so make never starts the
 flow or writes through a link, while the views still follow the files' dates. Note that the default
 mode must not be used on linked files, because the flow would then rewrite them through the links.
-``HANDOFF_RUN_LEVEL`` names the run in the manifest. The cluster's views were built with
+``HANDOFF_RUN_LEVEL`` names the run in the manifest. The views in the tables below were built with
 
 .. code-block:: sh
 
-   make handoff HANDOFF_FROM=existing HANDOFF_RUN_pca_cluster=C6 HANDOFF_RUN_pca_top=T15 THREADS=2
+   make handoff-pca_cluster HANDOFF_RUN_pca_cluster=C13 THREADS=2
+   make handoff-pca_top HANDOFF_RUN_pca_top=T29 THREADS=2
 
-on the databases of C6 and T15 linked into ``build/`` (and again from a clean checkout in R2), the
-top's with
-
-.. code-block:: sh
-
-   make handoff-pca_top FINAL_SOURCE_pca_top=route HANDOFF_RUN_pca_top=T22 THREADS=4 -o build/pca_cluster/final.gds
-
-on T22's make-built databases (the final stage run again from T22's routed database), which wrote the
-top's abstract and timing models by the usual abstract rule and streamed the GDS with the wire-end
-squares of ``scripts/stream_gds.py`` (H4); ``-o`` keeps C10's cluster GDS, whose sign-off run judged
-it, since the cluster's DEF has no wire end that the stream lost.
+on the databases that ``make`` had built in the working checkout (H6, 223 s, and H8, 21 min 23 s),
+with the top's abstract and timing models written by the usual abstract rule and the GDS streamed
+with the wire-end squares of ``scripts/stream_gds.py``. Release 1.0 of the cluster (R2) built and
+checked its views the same way from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -357,13 +344,13 @@ it, since the cluster's DEF has no wire end that the stream lost.
    * - File (``LEVEL`` is the level)
      - Content
      - Written from
-     - ``pca_cluster`` (C6)
-     - ``pca_top`` (T22)
+     - ``pca_cluster`` (C13, H6)
+     - ``pca_top`` (T29, H8)
    * - ``LEVEL.gds``
      - layout with the cells and blocks merged in
      - ``final.gds``
      - 68.6 MB
-     - 221.0 MB
+     - 222.1 MB
    * - ``LEVEL.lef``
      - abstract
      - ``abstract.lef``
@@ -372,28 +359,28 @@ it, since the cluster's DEF has no wire end that the stream lost.
    * - ``LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - timing models at SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.70 V 25 C
      - ``abstract_CORNER.lib``
-     - 308 kB each
+     - 308 to 309 kB each
      - 898 to 900 kB each
    * - ``LEVEL.v``
      - netlist without supply pins, without fill, decaps and taps
      - ``final.v``
      - 5.4 MB
-     - 12.1 MB
+     - 12.2 MB
    * - ``LEVEL_pg.v``
      - the same netlist with supply pins
      - ``final.odb``
      - 6.9 MB
-     - 14.9 MB
+     - 15.1 MB
    * - ``LEVEL.spef``
      - parasitics, one set for every corner
      - ``final.spef``
      - 80.2 MB
-     - 160.1 MB
+     - 161.4 MB
    * - ``LEVEL_MODE.sdc``
      - standalone constraints of each mode
      - ``final.odb``, ``final.spef``, ``constraints/``
-     - 156 kB each (``func``, ``scan_shift``)
-     - 497 kB each (``func``, ``clusters_off``), 526 kB (``scan_shift``)
+     - 157 kB each (``func``, ``scan_shift``)
+     - 504 kB each (``func``, ``clusters_off``), 544 kB (``scan_shift``)
    * - ``LEVEL.upf``
      - power intent (``VDDS`` and ``VSS`` at the cluster, all three rails at the top)
      - ``upf/``
@@ -407,8 +394,8 @@ it, since the cluster's DEF has no wire end that the stream lost.
    * - ``MANIFEST.txt``, ``README.txt``
      - run, commit, sources and sha256, and a description of the files
      - ``scripts/handoff_manifest.py``
-     - 4 kB
-     - 4 kB
+     - 2.3 and 1.7 kB
+     - 2.3 and 1.7 kB
 
 The GDS, netlist without supplies, SPEF, LEF and Liberty are copies of the flow's files. The supply
 netlist (``scripts/write_pg_netlist.tcl``) and the pin order (``scripts/pin_order.tcl``) are written
@@ -420,7 +407,7 @@ Parasitics. The kit has one set of extraction rules (``rcx_patterns.rules``, one
 process corners), so one SPEF is handed off for every corner. The sign-off command also extracts once
 with those rules and writes the same file as ``SS.spef``, ``FF.spef`` and ``TT.spef``, which compare
 equal in C7 and T13S. The cluster's SPEF equals C7's ``SS.spef`` but for its date line. The top's SPEF
-is the final stage's extraction of T22.
+is the final stage's extraction of T29.
 
 Constraints. Each mode's SDC is written by OpenSTA's ``write_sdc`` after the mode's committed
 constraints (which source ``constraints/derates.sdc`` and the sign-off's clock arrival procedures) are
@@ -466,18 +453,18 @@ Checks on the built views (``make handoff-check-LEVEL``, logs in ``build/handoff
 
    * - Check
      - Rule
-     - ``pca_cluster`` (C6)
-     - ``pca_top`` (T22, H4)
+     - ``pca_cluster`` (C13, H6)
+     - ``pca_top`` (T29, H8)
    * - Liberty
      - each corner's view reads in sta with the level as its only cell, its pins are the netlist's
        ports plus the UPF's supply ports, and the mean of its delay tables orders the corners fast,
        typical, slow
      - pass, 382 pins (380 ports, ``VDDS``, ``VSS``), means 229.4, 291.4, 397.3 ps
-     - pass, 1,181 pins (1,178 ports, ``VDD``, ``VDDS``, ``VSS``), means 421.1, 523.3, 700.9 ps
+     - pass, 1,181 pins (1,178 ports, ``VDD``, ``VDDS``, ``VSS``), means 418.5, 519.9, 695.9 ps
    * - Netlist
      - links in sta with the kit's slow views, the SRAMs' views and the cluster's handed-off view
      - pass, 49,620 instances
-     - pass, 93,689 instances
+     - pass, 94,831 instances
    * - SDC
      - holds no sourced file, variable, expression or absolute path, reads back in a fresh sta session
        with the netlist with no warning or error, and ``check_setup`` finds no port without a delay, no
@@ -502,7 +489,7 @@ as the cluster's, and on the cluster's slow view given as its fast one. The clus
 timing model, written again from C6's database by ``flow/abstract.tcl``, equal the handed-off files
 byte for byte.
 
-In the top's ``scan_shift`` session (T22, H4), ``check_setup`` counts 4,752 endpoints without a check
+In the top's ``scan_shift`` session (T29, H8), ``check_setup`` counts 4,752 endpoints without a check
 (4,701 ``SI`` pins and 51 ports). OpenSTA passes no clock edge through an ICG whose SE is held high, so
 the registers behind the clock gates are untimed there. Sign-off times them.
 
@@ -522,39 +509,40 @@ Limits of the views:
 Open misses
 -----------
 
-On T27, whose views are now handed off (H7), the top's sign-off run T27S passes setup (+5.1 ps at SS)
-and hold (+5.5 ps at FF) in every mode, slew, LVS, routing, clocks, IR and ``gatesim`` (24 of 24); it
-stays open on size and, in ``scan_shift`` alone, on two ``scan_out`` gates over their capacitance limit
-(111.5 fF against 92.16 fF) and 38 ``scan_out`` ports with no buffer; DRC was not run on it. Flat timing
-(F6) and the power-off simulation (P13) pass on T27's and C13's final netlists. The table below is the
-record of T22 and T23, kept for the misses that T27 has closed.
-
-The cluster passes sign-off (C8, C10, and C10S on the current RTL). The top's views came from T22,
-the first routed layout of the current RTL, with no ECO, whose sign-off run T22S ends with the misses
-below open (``runs/fifth_pass.rst``); the ECO run T23 shows how far a repair closes them, but its own
-layout fails routing and DRC (``runs/sixth_pass.rst``). The current RTL's ports keep T15's names, but
-``scan_in`` and ``scan_out`` have 78 bits: chains 0 to 28 on ``clk``, chain 29 on ``pclk`` and chains
-30 + 12k to 41 + 12k through cluster k.
+The cluster passes sign-off (C13S, and release 1.0 as R2). On T29, whose views are handed off (H8),
+the top's full sign-off run T29S (every check, ``runs/ninth_pass.rst``) passes setup (+5.3 ps at SS)
+and hold (+7.2 ps at FF) in every mode, slew and capacitance in every mode with every output port
+buffered, DRC, LVS, routing, clocks, IR, ``gatesim`` (24 of 24), bench, coverage, mutants and goals.
+The power-off simulation (P14) and the scan shift (S13) pass on T29's and C13's final netlists;
+flat timing on them (F7) fails in one session (below). The current RTL's ports keep T15's names, but ``scan_in`` and ``scan_out`` have 78
+bits: chains 0 to 28 on ``clk``, chain 29 on ``pclk`` and chains 30 + 12k to 41 + 12k through cluster
+k. What stays open:
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - In T22's views (T22S), and after the ECO stage (T23S)
-   * - slack
-     - T22S: setup -63.7 ps at SS (the dispatcher's list to its lane records, 265 endpoints), hold
-       -13.4 ps at FF on three ``m_axi_rdata`` inputs into the R slice. T23S: setup -12.3 ps at SS in
-       ``scan_shift`` alone (``rst_n``), hold passes
-   * - electrical
-     - T22S: 270 pins over the 320 ps slew limit at SS (worst 464.3 ps, the fetch pair stages' data
-       inverters), one or two over the capacitance limit (93.75 fF against 92.16 fF). T23S: 54 slew
-       pins, one capacitance pin at FF, and in ``scan_shift`` four ``scan_out`` gates over their
-       capacitance limit and 38 ``scan_out`` ports driven with no buffer
-   * - gatesim
-     - T22S: 2 of 24 items, the clusters' credit checks judging the first edge after a clock restart;
-       the checks are disarmed there now (review X17), and T23S passes 24 of 24
-   * - flat timing
-     - F4 (T22): setup -63.7 ps at SS, hold -12.9 ps at FF in ``clusters_off`` (the R slice inputs).
-       F5 (T23): setup -13.2 ps at SS on ``m_axi_rvalid`` and -12.3 ps on ``rst_n``, hold passes
+   * - Item
+     - State
    * - size
-     - 72,757 cells (sign-off's count) against 54,000
+     - 72,757 cells (sign-off's count, buffers and ties aside) against 54,000; the top is therefore not
+       signed off. Every buffer stands at its derived depth (specification, Logic size); only a smaller
+       architecture meets the limit.
+   * - release
+     - release 1.0 covers the cluster alone (R2); no ``make signoff`` of both levels from a clean
+       checkout has been run, and both levels' views here were built in the working checkout
+   * - clock pins
+     - ``u_cluster2``'s clock pin arrives 58.1 ps after its target at SS (K11); the sign-off clock and
+       timing checks pass with it
+   * - flat timing
+     - F7 on T29's and C13's final netlists: setup -0.05 ps at SS in ``func`` on ``m_axi_rdata[109]``
+       into the R slice; the other five sessions pass. The budgets of the table above count from the
+       top's own registers (mean 437.4 ps at SS); a flat analysis whose reference is the mean over the
+       clusters' registers as well puts the reference 56.9 ps later and takes that much from every
+       ``clk`` input
+   * - worst slew
+     - 306.7 ps against the 320 ps limit at SS (``wire3585/A``), the closest electrical margin
+
+Misses that T29 has closed, from the earlier layouts of the current RTL: T22S setup -63.7 ps at SS and
+hold -13.4 ps at FF, 270 slew pins (the global-route margins, review X18); T26S setup -5.6 ps (the Vt
+swap, X19); T27S two ``scan_out`` gates over their capacitance limit and 38 unbuffered ``scan_out``
+ports in ``scan_shift`` (the ECO stage, X20); T22S ``gatesim`` 2 of 24 (X17).

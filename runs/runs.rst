@@ -818,6 +818,55 @@ Own checks (each is described, with its bad case, in the document named):
      - scan shift, ``make scan-shift-pca_top`` on the final databases
      - T27 and C13, routed
      - every chain passes (78 chains, 17,356 flops of the top, 6,495 in each cluster), 667 s
+   * - T28
+     - ``make eco-pca_top THREADS=14`` on T26's routed database, with C13's views
+     - f562325 (the ECO stage of c6880f8)
+     - 38 ``scan_out`` ports buffered, 9 slew buffers, 7 threshold swaps (setup -5.6 to +5.1 ps), 115
+       hold buffers; every signal net routed again, 0 violations (router 1 h 42 min, peak 37.7 GB); setup
+       +5.3 ps at SS on the extracted wires; 2 h 06 min (``runs/ninth_pass.rst``)
+   * - V2, T29
+     - ``make gds-pca_top THREADS=14``: the Vt swap stage on T28's database, the final stage and GDS
+     - 9f5fa9b
+     - no endpoint under the 5 ps margin, 0 cells swapped, hold +7.2 ps; 94,818 logic cells, SLVT 1.1%
+       (``make slvt-pca_top``); 8 min 34 s
+   * - K11
+     - clock report, ``make clock-report-pca_top``
+     - T29, routed
+     - ``clk`` registers 423.3 to 524.5 ps at SS (skew 101.1 ps), cluster clock pins 15.1 to 58.1 ps after
+       their target of 247.2 ps (``u_cluster2`` the latest); at FF 6.8 to 32.9 ps
+   * - T29S
+     - ``signoff run signoff/pca_top.toml -j 11 --record`` (every check) on T29 with C13's views and C13S
+     - 9f5fa9b
+     - ``SIGNOFF FAIL``: 27 checks pass, drc, lvs, routing, clocks, ir, gatesim 24 of 24, bench,
+       coverage, mutants and goals among them; setup +5.3 ps at SS and hold +7.2 ps at FF in every mode;
+       no slew or capacitance pin over its limit, every output port buffered (electrical fails only on
+       its stale pending row, removed); open: size; IR ``VDD`` 1.60%, ``VDDS`` 1.86%, ``VSS`` 1.74%,
+       319.77 mW; 1 h 31 min 32 s
+   * - H8
+     - ``make handoff-pca_top HANDOFF_RUN_pca_top=T29 THREADS=2``
+     - 9f5fa9b
+     - every view of the top written from T29 and checked (views, three modes' constraints, both
+       netlists with 94,831 objects, layout); 21 min 23 s beside T29S
+   * - P14
+     - power-off simulation, ``make power-off-netlist`` on the final netlists of T29 and C13
+     - 9f5fa9b
+     - passes: 10,153 output checks, 5,113 stream beats, 762 cycles with ``VDDS`` down, the frame after
+       restore right in every beat; 2,918 s of simulation
+   * - S13
+     - scan shift, ``make scan-shift-pca_top`` on the final databases
+     - T29 and C13, routed
+     - every chain passes (78 chains, 17,356 flops of the top, 6,495 in each cluster), 13 min 37 s
+   * - T29E
+     - ``signoff run signoff/pca_top.toml -j 8 --only electrical`` on T29 after the electrical pending
+       row was removed
+     - 9f5fa9b with the row removed
+     - electrical passes, 19 of 19 items (``SIGNOFF PARTIAL``); 13 min 04 s
+   * - F7
+     - flat timing, ``make -j3 flat-timing`` on T29S and C13S
+     - 9f5fa9b
+     - **fails**: setup -0.05 ps at SS in func on ``m_axi_rdata[109]`` into the R slice, whose port
+       reference in the flat session arrives 56.9 ps after T29S's; the five other sessions pass
+       (clusters_off +5.3 ps, scan_shift +39.0 ps at SS, hold +5.0 ps at FF at worst); 11 min 45 s
 
 Records:
 
@@ -848,3 +897,6 @@ Records:
   no fill (E6), the top with margins in its global-route stage (T26), its timing sign-off (T26S) and
   the Vt swap stage on its routed database (V1, T27), T27's sign-off (T27S) and own checks (H6, H7, F6,
   P13).
+- ``ninth_pass.rst``: T26 through the ECO stage (T28), the Vt swap and final stages (V2, T29), T29's
+  full sign-off (T29S) and own checks (K11, H8, F7, P14, S13), with T29's routed picture
+  (``pca_top_t29_route.png``) and worst paths (``pca_top_t29_paths.txt``).
