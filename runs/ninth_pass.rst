@@ -123,7 +123,12 @@ Own checks on T29
   procedure (``at_mean_arrival``) picks over every register of the session's netlist. In T29S that
   netlist is the top's own (mean 437.4 ps at SS, ``list_base[31]_reg``), in the flat session it holds
   the clusters' registers too (6,495 scan flops in each), and the path's launch reference there arrives at 494.3 ps, 56.9 ps
-  later. The reading of the procedure is from its source; no run has isolated the two references. F6
-  on T27 passed with the same procedure (+1.1 ps); T28's ECO added hold buffers on the R inputs. The
+  later. A probe session (F7P: the flat script for ``func`` at SS with two report lines added after the
+  constraints, kept outside the repository) printed the chosen reference: ``clk`` ports count from
+  ``u_cluster1/g_column[3].u_column.hold_sums[72]_reg/CLK``, a cluster register behind the cluster's
+  delay stages and tree, at 494.3 ps; ``pclk`` ports from ``link_addr[5]_reg/CLK``, as in T29S. F6
+  on T27 passed with the same procedure (+1.1 ps); the path's three hold buffers (``hold12390``,
+  ``hold5676``, ``hold5677``) stood in T26's routed database already, and what moved the path by 1.2 ps
+  through T28 (its new wires, or the reference register's arrival) is not isolated. The
   miss stands open: integration that counts the top's port budgets from a flat mean of all its
   registers loses 57 ps on every input of ``clk``.

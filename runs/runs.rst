@@ -867,6 +867,13 @@ Own checks (each is described, with its bad case, in the document named):
      - **fails**: setup -0.05 ps at SS in func on ``m_axi_rdata[109]`` into the R slice, whose port
        reference in the flat session arrives 56.9 ps after T29S's; the five other sessions pass
        (clusters_off +5.3 ps, scan_shift +39.0 ps at SS, hold +5.0 ps at FF at worst); 11 min 45 s
+   * - F7P
+     - probe: F7's ``func`` SS session with the chosen port references printed (script copy outside
+       the repository)
+     - T29S and C13S
+     - the flat session counts ``clk`` port budgets from
+       ``u_cluster1/g_column[3].u_column.hold_sums[72]_reg/CLK`` at 494.3 ps; T29S from
+       ``list_base[31]_reg/CLK``
 
 Records:
 
