@@ -1,8 +1,13 @@
+# Thread counts are pinned, since a stage repeats exactly only at the same
+# count: the cluster's flow at 8, the top's at 14 (THREADS_LEVEL), every other
+# OpenROAD run at THREADS.
 THREADS ?= 8
+THREADS_pca_cluster ?= 8
+THREADS_pca_top ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 LEVELS := pca_cluster pca_top
-OPENROAD := openroad -threads $(THREADS) -exit -no_init -no_splash
+OPENROAD = openroad -threads $(or $(THREADS_$*),$(THREADS)) -exit -no_init -no_splash
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: FORCE ci ci-bench ci-bench-pca_cluster ci-bench-pca_top ci-flow ci-early ci-checks check-floorplan-bad top model handoff signoff signoff-pca_cluster signoff-pca_top
@@ -41,15 +46,15 @@ INPUTS_global_route = flow/global_route.tcl build/$(1)/cts.odb $(call FINISH,$(1
 INPUTS_route = flow/route.tcl build/$(1)/global_route.odb $(call FINISH,$(1))
 INPUTS_eco = flow/eco.tcl build/$(1)/route.odb $(call FINISH,$(1))
 # The cluster's final stage takes its routed database. The top's chain is
-# route, eco, swap, final: the ECO stage (make eco-LEVEL) buffers the output
-# ports that logic drives and repairs the routed database under the
-# functional and scan shift constraints with new cells, then routes every
-# signal net again (a full detailed route, about 2 h at the top on 14
-# threads); the Vt swap stage (make swap-LEVEL) gives the cells of the paths
-# that still miss setup on the new wires their SLVT twins, with no new route.
-# SWAP_SOURCE_LEVEL (route or eco) and FINAL_SOURCE_LEVEL (route, eco or
-# swap) on make's command line pick another chain.
-SWAP_SOURCE_pca_top ?= eco
+# route, swap, final: the Vt swap stage (make swap-LEVEL) gives the cells of
+# the paths that miss setup on the routed wires their SLVT twins, with no new
+# route. The ECO stage (make eco-LEVEL) stands ready for the last violations:
+# it repairs the routed database under the functional and scan shift
+# constraints with new cells and routes every signal net again (a full
+# detailed route, about 2 h at the top on 14 threads). SWAP_SOURCE_LEVEL
+# (route or eco) and FINAL_SOURCE_LEVEL (route, eco or swap) on make's
+# command line pick another chain.
+SWAP_SOURCE_pca_top ?= route
 SWAP_SOURCE = $(or $(SWAP_SOURCE_$(1)),route)
 INPUTS_swap = flow/swap.tcl build/$(1)/$(call SWAP_SOURCE,$(1)).odb $(call FINISH,$(1))
 FINAL_SOURCE_pca_top ?= swap
@@ -61,10 +66,12 @@ INPUTS_final = flow/final.tcl build/$(1)/$(call FINAL_SOURCE,$(1)).odb
 ABSTRACT_STAGE ?= final
 INPUTS_abstract = flow/abstract.tcl build/$(1)/$(ABSTRACT_STAGE).odb $(call CONSTRAINTS,$(1))
 
+# Two makes may run at once (make signoff), so the new hash goes to a file of
+# the shell's own and replaces the old one by a rename.
 define hash_inputs
 @mkdir -p $(@D)/logs $(@D)/reports $(@D)/tmp
-@sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$; sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum > $$new && \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Make uses a pattern rule only once in a chain, so each stage has its own.
@@ -223,18 +230,27 @@ top: place-pca_top check-floorplan-pca_top bumps-pca_top
 # The rules are in mk/handoff.mk.
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, its views, the sign-off command
-# and its own checks, the cluster first since the top's run reads its verdict.
-# A level whose flow stops keeps the other from nothing: each step runs
-# whatever failed before it, and the target fails at the end. The times of
-# each step go to build/signoff/times.txt.
+# Both levels from a clean checkout to GDS, their views, the sign-off command
+# and their own checks (make signoff, by scripts/signoff_all.sh: the top's
+# flow runs beside the cluster's sign-off), or one level alone
+# (make signoff-LEVEL, in order), the cluster first since the top's run reads
+# its verdict. A level whose flow stops keeps the other from nothing: each
+# step runs whatever failed before it, and the target fails at the end. The
+# times of each step go to build/signoff/times.txt.
 SIGNOFF_PREPARE_pca_cluster = handoff-pca_cluster
 SIGNOFF_PREPARE_pca_top = handoff-pca_top bumps-pca_top
-# SIGNOFF_FLAGS=--release applies the release bars in the same run.
+# SIGNOFF_FLAGS=--release applies the release bars in the same run, and
+# SIGNOFF_FLAGS_LEVEL to one level alone (--release where nothing is pending,
+# --record where a new layout moves the recorded figures).
 SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS_pca_cluster ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_pca_top ?= $(SIGNOFF_FLAGS)
+SIGNOFF_JOBS_pca_cluster ?= 3
+SIGNOFF_JOBS_pca_top ?= 8
 SIGNOFF_CHECKS_pca_cluster = scan-shift-pca_cluster slvt-pca_cluster clock-report-pca_cluster
-SIGNOFF_CHECKS_pca_top = scan-shift-pca_top slvt-pca_top clock-report-pca_top four-state flat-timing \
-  power-off-netlist
+SIGNOFF_CHECKS_pca_top = scan-shift-pca_top slvt-pca_top clock-report-pca_top four-state power-off-netlist
+# Flat timing reads both levels' sign-off runs and the top's views.
+SIGNOFF_LATE_CHECKS_pca_top = flat-timing
 
 define signoff_steps
 @mkdir -p build/signoff; status=0; \
@@ -242,9 +258,9 @@ step() { start=$$(date +%s); "$$@"; result=$$?; \
   echo "$$* | exit $$result | $$(( $$(date +%s) - start )) s" >> build/signoff/times.txt; return $$result; }; \
 for level in $(1); do \
   case $$level in pca_cluster) prepare="$(SIGNOFF_PREPARE_pca_cluster)"; checks="$(SIGNOFF_CHECKS_pca_cluster)";; \
-    *) prepare="$(SIGNOFF_PREPARE_pca_top)"; checks="$(SIGNOFF_CHECKS_pca_top)";; esac; \
+    *) prepare="$(SIGNOFF_PREPARE_pca_top)"; checks="$(SIGNOFF_CHECKS_pca_top) $(SIGNOFF_LATE_CHECKS_pca_top)";; esac; \
   step $(MAKE) $$prepare || { echo "FAILED: $$prepare"; status=1; }; \
-  step signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+  step signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS_$(1)) || status=1; \
   for check in $$checks; do step $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
 done; \
 cat build/signoff/times.txt; \
@@ -252,8 +268,11 @@ exit $$status
 endef
 
 signoff:
-	@mkdir -p build/signoff; : > build/signoff/times.txt
-	$(call signoff_steps,$(LEVELS))
+	MAKE=make SIGNOFF_FLAGS_pca_cluster="$(SIGNOFF_FLAGS_pca_cluster)" \
+	  SIGNOFF_FLAGS_pca_top="$(SIGNOFF_FLAGS_pca_top)" SIGNOFF_JOBS_pca_cluster=$(SIGNOFF_JOBS_pca_cluster) \
+	  SIGNOFF_JOBS_pca_top=$(SIGNOFF_JOBS_pca_top) SIGNOFF_CHECKS_pca_cluster="$(SIGNOFF_CHECKS_pca_cluster)" \
+	  SIGNOFF_CHECKS_pca_top="$(SIGNOFF_CHECKS_pca_top)" SIGNOFF_LATE_CHECKS_pca_top="$(SIGNOFF_LATE_CHECKS_pca_top)" \
+	  bash scripts/signoff_all.sh
 
 # One level alone, for a release of that level
 $(addprefix signoff-,$(LEVELS)): signoff-%:

@@ -24,7 +24,6 @@ proc read_mode_constraints {sdc} {
   set ::flow_sdc $::flow_sdc_saved
   set_propagated_clock [all_clocks]
 }
-set buffer_cells [lmap cell [get_lib_cells */BUF*] {get_property $cell name}]
 
 # The repair's margins (percent of each limit), the output ports' buffer and
 # the shift mode's constraints beside the functional ones.
@@ -91,30 +90,12 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Output ports that logic drives directly get a buffer beside their driver.
-# The top's cluster scan chains leave through their scan_en gates, which met
-# the ports with no buffer (T23S port_buffers: 38 ports) and drove up to
-# 111 fF of wire in shift (T23S: four over the 92 fF limit).
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set net [$bterm getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [[$driver getMaster] getName] in $buffer_cells} {
-    continue
-  }
-  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
-    -location [lmap dbu [$driver getLocation] {expr {double($dbu) / [$block getDbUnitsPerMicron]}}] \
-    -buffer_name port_buffer
-  incr port_buffers
-}
+# Output ports that logic drives directly get a buffer beside their driver
+# (buffer_bare_outputs in the settings). The place stage does the same, so
+# this finds none on a database from the committed place stage; T23S to T27S
+# found 38 cluster scan_out ports bare and up to 111 fF of wire on them in
+# shift, from a place stage that buffered ports only under case analysis.
+set port_buffers [buffer_bare_outputs $port_buffer_cell]
 puts "eco: $port_buffers output ports buffered"
 
 # Slew and capacitance are repaired with margins for the rise that a new

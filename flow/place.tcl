@@ -148,9 +148,12 @@ dict for {domain numbers} [scan_chains] {
 # The functional constraints hold scan_en and test_mode constant, and the
 # resizer leaves a constant net alone. They are freed for repair_design, so
 # that the thousands of scan muxes on scan_en get a buffer tree.
+# buffer_ports skips an output whose driver case analysis holds constant,
+# so those get their buffer once scan_en and test_mode are free.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 unset_case_analysis [get_ports {scan_en test_mode}]
+puts "place: [buffer_bare_outputs BUFx4f_ASAP7_75t_L] output ports buffered beside their driver"
 repair_design
 restore_kept
 read_constraints

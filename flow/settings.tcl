@@ -183,3 +183,34 @@ proc scan_chains {} {
   }
   return $chains
 }
+
+# Output ports that logic drives directly get a buffer beside their driver.
+# buffer_ports leaves an output alone while case analysis holds its driver
+# constant: the top's cluster scan chains leave through AND2 gates on scan_en,
+# which the functional constraints hold at 0 (design review X20). Returns the
+# number of buffers inserted.
+proc buffer_bare_outputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set buffer_cells [lmap cell [get_lib_cells */BUF*] {get_property $cell name}]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] in $buffer_cells} {
+      continue
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+      -location [lmap dbu [$driver getLocation] {expr {double($dbu) / [$block getDbUnitsPerMicron]}}] \
+      -buffer_name port_buffer
+    incr count
+  }
+  return $count
+}

@@ -90,8 +90,13 @@ clock-report-bad:
 
 # FLAT TIMING
 # The netlists and parasitics of both levels' sign-off runs, one sta session
-# for each mode and corner.
+# for each mode and corner, under the top's standalone SDC of the hand-off
+# views. Its -reference_pin names the register nearest the mean clock arrival
+# at the top's own registers, as the port budgets are defined; the committed
+# constraints, sourced on the flat netlist, would count the clusters'
+# registers into that mean as well (probe F7P: 494.3 ps against 437.4 ps).
 FLAT_RUNS ?= build/signoff
+FLAT_SDC ?= build/handoff/pca_top
 FLAT_MODES := $(filter-out interfaces,$(patsubst constraints/pca_top_%.sdc,%,$(wildcard constraints/pca_top_*.sdc)))
 FLAT_SESSIONS := $(foreach corner,SS FF,$(foreach mode,$(FLAT_MODES),build/checks/flat_timing/$(mode)_$(corner).txt))
 flat_corner = $(lastword $(subst _, ,$(1)))
@@ -100,6 +105,7 @@ build/checks/flat_timing/%.txt: FORCE
 	@mkdir -p $(@D)
 	@CORNER=$(call flat_corner,$*) MODE=$(patsubst %_$(call flat_corner,$*),%,$*) \
 	  TOP_RUN=$(FLAT_RUNS)/pca_top CLUSTER_RUN=$(FLAT_RUNS)/pca_cluster RESULT=$@ \
+	  SDC=$(FLAT_SDC)/pca_top_$(patsubst %_$(call flat_corner,$*),%,$*).sdc \
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 || true
 	@test -s $@ || echo "$* FAIL no verdict, see $(@D)/$*.log" > $@
 
@@ -113,6 +119,7 @@ flat-timing-bad:
 	@mkdir -p build/checks/bad
 	@if CORNER=SS MODE=func TOP_RUN=tests/cases/flat_timing_bad/pca_top \
 	    CLUSTER_RUN=tests/cases/flat_timing_bad/pca_cluster RESULT=build/checks/bad/flat_func_SS.txt \
+	    SDC=constraints/pca_top_func.sdc \
 	    sta -no_splash -exit scripts/flat_timing.tcl > build/checks/bad/flat.log 2>&1; then \
 	  echo "flat timing passed without the cluster's parasitics"; exit 1; fi
 	@cat build/checks/bad/flat_func_SS.txt

@@ -16,7 +16,8 @@ proc finish {verdict message} {
 # The run folders are those of 'signoff run' for each level.
 set top_run $::env(TOP_RUN)
 set cluster_run $::env(CLUSTER_RUN)
-set sdc constraints/pca_top_$mode.sdc
+# SDC is the top's standalone SDC of the mode from the hand-off views.
+set sdc $::env(SDC)
 set netlists [list $top_run/layout/final.v $cluster_run/layout/final.v]
 set top_spef $top_run/parasitics/$corner.spef
 set cluster_spef $cluster_run/parasitics/$corner.spef
@@ -81,8 +82,9 @@ foreach cluster $clusters {
 }
 
 # PARASITICS
-# The SDC times the netlist to place its port budgets, so the parasitics are
-# read before it, and again after it for the loads that it sets.
+# The standalone SDC names its reference registers and times nothing, so the
+# parasitics are read once, after it. Read twice with no timing update
+# between, they add up: every wire counted twice (probe F8P, -355.9 ps).
 proc read_parasitics {} {
   set sources [list "" $::top_spef]
   foreach cluster $::clusters {
@@ -106,6 +108,16 @@ proc read_parasitics {} {
     sta::set_path_divider /
   }
 }
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+if {[catch {source $sdc} message]} {
+  finish FAIL "$sdc: $message"
+}
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 read_parasitics
 
 # ANNOTATION
@@ -133,17 +145,6 @@ if {[llength $unannotated]} {
   puts "unannotated drivers: [lrange $unannotated 0 19]"
   finish FAIL "[llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
 }
-
-# CONSTRAINTS
-set ::clock_tree_built 1
-if {[catch {source $sdc} message]} {
-  finish FAIL "$sdc: $message"
-}
-set_propagated_clock [all_clocks]
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
-read_parasitics
 
 # UNCONSTRAINED ENDPOINTS
 # A cluster whose clock is held off (clusters_off) is not timed inside.
