@@ -245,8 +245,11 @@ SIGNOFF_PREPARE_pca_top = handoff-pca_top bumps-pca_top
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_pca_cluster ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_pca_top ?= $(SIGNOFF_FLAGS)
+# Jobs of each level's sign-off run in make signoff: the cluster's runs beside
+# the top's flow (14 threads); the top's DRC windows take most of its run
+# (5,259 s at 11 jobs in T29S) and its own checks take the rest of the cores.
 SIGNOFF_JOBS_pca_cluster ?= 3
-SIGNOFF_JOBS_pca_top ?= 8
+SIGNOFF_JOBS_pca_top ?= 12
 SIGNOFF_CHECKS_pca_cluster = scan-shift-pca_cluster slvt-pca_cluster clock-report-pca_cluster
 SIGNOFF_CHECKS_pca_top = scan-shift-pca_top slvt-pca_top clock-report-pca_top four-state power-off-netlist
 # Flat timing reads both levels' sign-off runs and the top's views.
