@@ -150,9 +150,11 @@ Liberty from the platform. A clock gate whose test enable is held high passes no
 OpenSTA, so in ``scan_shift`` no register behind a gate would be timed. The script reads the kit's
 sequential views from copies without the condition on that arc, as sign-off does.
 
-Each mode SDC of the top is read with ``clock_tree_built`` set. The parasitics are read before the SDC,
-because the SDC times the netlist to place its port budgets, and again after it for the loads that it
-sets. Clocks are propagated, and analysis is on-chip variation with recovery, removal and clock gating
+Each mode's standalone SDC from the top's hand-off views (``build/handoff/pca_top/pca_top_MODE.sdc``;
+``FLAT_SDC`` names another folder) is read with ``clock_tree_built`` set, and the parasitics once,
+after it. The standalone SDC names its reference registers and times nothing. Read twice with no
+timing update between them, OpenSTA adds the second SPEF's wire capacitance to the first's (probe
+F8P: the cap of every wire counted twice, -355.9 ps inside a cluster). Clocks are propagated, and analysis is on-chip variation with recovery, removal and clock gating
 checks. Each mode and corner runs in a session of its own, six in all, because an SDC can't be taken
 back in a session. They take about three minutes each and 3 GB of memory, and run side by side under
 ``make -j``.
@@ -169,11 +171,15 @@ A session fails when:
 unconstrained endpoints, and fails if any line says FAIL. The worst paths of each session are in
 ``build/checks/flat_timing/MODE_CORNER_paths.txt``.
 
-The port budgets count from the mean clock arrival at the registers, and in the flat session the
-clusters' registers count in that mean too. The top's tree reaches each cluster's ``clk`` pin early by
-the cluster's insertion delay, so their registers are clocked with the top's and the mean should move
-little. Hold inside a cluster can read 4 to 6 ps worse flat than alone, so the cluster's own hold margin
-must cover that.
+The port budgets count from the mean clock arrival at the top's own registers (``doc/integration.rst``,
+Port budgets). The standalone SDC names the register nearest that mean as every budget's
+``-reference_pin``, since ``write_sdc.tcl`` evaluates the constraints on the top's layout, where each
+cluster is one macro. Up to F7 the session sourced the committed constraints on the flat netlist
+instead, and their procedure then took the mean over the clusters' registers too: on T29 a register
+in ``u_cluster1`` at 494.3 ps against 437.4 ps (probe F7P), 56.9 ps taken from every ``clk`` input
+budget, and F7 failed by 0.05 ps on one R-channel input. F7's result stands in ``runs/runs.rst``; F8
+is the same pair of layouts under the corrected reference. Hold inside a cluster can read 4 to 6 ps
+worse flat than alone, so the cluster's own hold margin must cover that.
 
 The first session on the routed top is F2 in ``runs/runs.rst``.
 

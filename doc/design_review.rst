@@ -478,9 +478,10 @@ does not fix, and has not had a review of its own yet.
        ``scan_shift`` two of those gates drove 111.5 fF and 104.6 fF of wire against 92.16 fF (T26S,
        T27S; T23S: four).
      - medium
-     - The ECO stage buffers each output port that logic drives, beside its driver, and repairs slew,
-       capacitance and setup under the ``scan_shift`` constraints as well as the functional ones, on
-       the routed database, which it then routes again in full. The place stage's order stays as it
-       is: a change there starts both levels again from placement.
+     - The place stage, once ``scan_en`` and ``test_mode`` are free, gives each output port that logic
+       drives directly a buffer beside its driver (``buffer_bare_outputs``): 38 at the top, none at the
+       cluster, whose placed database stays byte-identical to C13's. The top's chain drops the ECO
+       stage, which first carried the fix on the routed database (T28) and stays for the last
+       violations.
      - T28 and T29S (``runs/ninth_pass.rst``): ``port_buffers`` passes, no pin over a capacitance or
-       slew limit in any mode
+       slew limit in any mode; R3's top (``runs/tenth_pass.rst``) for the place stage's buffers

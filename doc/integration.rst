@@ -513,8 +513,8 @@ The cluster passes sign-off (C13S, and release 1.0 as R2). On T29, whose views a
 the top's full sign-off run T29S (every check, ``runs/ninth_pass.rst``) passes setup (+5.3 ps at SS)
 and hold (+7.2 ps at FF) in every mode, slew and capacitance in every mode with every output port
 buffered, DRC, LVS, routing, clocks, IR, ``gatesim`` (24 of 24), bench, coverage, mutants and goals.
-The power-off simulation (P14) and the scan shift (S13) pass on T29's and C13's final netlists;
-flat timing on them (F7) fails in one session (below). The current RTL's ports keep T15's names, but ``scan_in`` and ``scan_out`` have 78
+The power-off simulation (P14), the scan shift (S13) and flat timing (F8) pass on T29's and C13's
+final netlists. The current RTL's ports keep T15's names, but ``scan_in`` and ``scan_out`` have 78
 bits: chains 0 to 28 on ``clk``, chain 29 on ``pclk`` and chains 30 + 12k to 41 + 12k through cluster
 k. What stays open:
 
@@ -534,11 +534,11 @@ k. What stays open:
      - ``u_cluster2``'s clock pin arrives 58.1 ps after its target at SS (K11); the sign-off clock and
        timing checks pass with it
    * - flat timing
-     - F7 on T29's and C13's final netlists: setup -0.05 ps at SS in ``func`` on ``m_axi_rdata[109]``
-       into the R slice; the other five sessions pass. The budgets of the table above count from the
-       top's own registers (mean 437.4 ps at SS); a flat analysis whose reference is the mean over the
-       clusters' registers as well puts the reference 56.9 ps later and takes that much from every
-       ``clk`` input
+     - passes (F8, under the standalone SDCs of the views): setup +1.1 ps at SS inside the clusters,
+       hold +5.0 ps at FF. The budgets of the table above count from the top's own registers (mean
+       437.4 ps at SS); a flat analysis whose reference is the mean over the clusters' registers as
+       well puts the reference 56.9 ps later, takes that much from every ``clk`` input, and fails by
+       0.05 ps on ``m_axi_rdata[109]`` (F7). Use the standalone SDCs' ``-reference_pin`` registers
    * - worst slew
      - 306.7 ps against the 320 ps limit at SS (``wire3585/A``), the closest electrical margin
 

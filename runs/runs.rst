@@ -874,6 +874,22 @@ Own checks (each is described, with its bad case, in the document named):
      - the flat session counts ``clk`` port budgets from
        ``u_cluster1/g_column[3].u_column.hold_sums[72]_reg/CLK`` at 494.3 ps; T29S from
        ``list_base[31]_reg/CLK``
+   * - F8P
+     - probe: flat timing under the top's standalone SDC (H8) with the parasitics read before and after
+       it, as up to F7, in ``func`` at SS, and the worst path reported in both forms (script copy
+       outside the repository)
+     - T29S and C13S, H8's SDC
+     - setup -355.9 ps inside every cluster (``load_parity_reg`` to ``u_sequencer.alloc_count[3]_reg``):
+       each wire's capacitance read twice (32.8 fF becomes 58.4 fF on the path's first net), since no
+       timing update fell between the two ``read_spef`` calls; with the committed SDC, whose procedure
+       times the netlist between them, the same path reads +61.7 ps (32.8 fF) and the session -0.05 ps
+       (F7). The check now reads the parasitics once, after the SDC
+   * - F8
+     - flat timing, ``make -j3 flat-timing`` under the top's standalone SDCs of H8, parasitics read once
+     - 1995bc3 (the check); T29S and C13S
+     - passes in every mode at SS and FF: setup +1.1 ps at SS in func (inside the clusters,
+       ``g_column[5].u_column.high_products[35]_reg``), clusters_off +5.3 ps, scan_shift +39.0 ps; hold
+       +5.0 ps at FF at worst; 5 min 12 s
 
 Records:
 
