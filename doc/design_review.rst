@@ -479,7 +479,7 @@ does not fix, and has not had a review of its own yet.
        T27S; T23S: four).
      - medium
      - The place stage, once ``scan_en`` and ``test_mode`` are free, gives each output port that logic
-       drives directly a buffer beside its driver (``buffer_bare_outputs``): 38 at the top, none at the
+       drives directly a buffer beside its driver (``buffer_bare_outputs``): 48 at the top, none at the
        cluster, whose placed database stays byte-identical to C13's. The top's chain drops the ECO
        stage, which first carried the fix on the routed database (T28) and stays for the last
        violations.

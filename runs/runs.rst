@@ -890,6 +890,18 @@ Own checks (each is described, with its bad case, in the document named):
      - passes in every mode at SS and FF: setup +1.1 ps at SS in func (inside the clusters,
        ``g_column[5].u_column.high_products[35]_reg``), clusters_off +5.3 ps, scan_shift +39.0 ps; hold
        +5.0 ps at FF at worst; 5 min 12 s
+   * - R3
+     - ``make signoff SIGNOFF_FLAGS_pca_cluster=--release SIGNOFF_FLAGS_pca_top=--record
+       HANDOFF_RUN_pca_cluster=R3 HANDOFF_RUN_pca_top=R3`` in a clean checkout with an empty build folder
+       (both levels; cluster flow at 8 threads, top flow at 14)
+     - 90ed6eb
+     - cluster: layout byte-identical to C13, ``SIGNOFF PASS`` with the release bars (29 checks, 2,790 s
+       at 3 jobs), views and own checks pass. Top: place stage buffered 48 ``scan_out`` ports, routed
+       to 0 violations with no ECO stage; ``SIGNOFF FAIL``, 27 checks pass (setup +8.4 ps SS, hold
+       +6.1 ps FF, drc, lvs, ir 1.86%, gatesim 24 of 24), electrical fails on 3 slew pins (worst
+       ``wire3855/A`` 496.4 ps at SS), size open; views, scan shift, SLVT 1.6%, clock report,
+       four-state, power-off and flat timing (+1.1 ps, +5.0 ps) pass. 5 h 34 min 38 s, exit 2
+       (``runs/tenth_pass.rst``)
 
 Records:
 
@@ -920,6 +932,8 @@ Records:
   no fill (E6), the top with margins in its global-route stage (T26), its timing sign-off (T26S) and
   the Vt swap stage on its routed database (V1, T27), T27's sign-off (T27S) and own checks (H6, H7, F6,
   P13).
+- ``tenth_pass.rst``: the place stage's port buffers, flat timing's reference (F8P, F8) and the
+  release run of both levels from a clean checkout (R3).
 - ``ninth_pass.rst``: T26 through the ECO stage (T28), the Vt swap and final stages (V2, T29), T29's
   full sign-off (T29S) and own checks (K11, H8, F7, P14, S13), with T29's routed picture
   (``pca_top_t29_route.png``) and worst paths (``pca_top_t29_paths.txt``).

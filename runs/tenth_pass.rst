@@ -11,8 +11,10 @@ Changes
 - ``flow/place.tcl`` and ``flow/settings.tcl``: after ``buffer_ports``, with ``scan_en`` and
   ``test_mode`` freed, every output port that logic drives directly gets a ``BUFx4f_ASAP7_75t_L``
   beside its driver (``buffer_bare_outputs``). ``buffer_ports`` skips a port whose driver case analysis
-  holds constant (review X20). A session on T26's placed database found the 38 cluster ``scan_out``
-  ports of the top, and none on the cluster's (C13). ``flow/eco.tcl`` calls the same procedure.
+  holds constant (review X20). A session on T26's finished placement found 38 cluster ``scan_out``
+  ports of the top still bare, and none on the cluster's (C13). In the place stage itself, where the
+  procedure runs ahead of ``repair_design``, R3 buffered all 48 cluster ``scan_out`` ports of the top,
+  each behind its ``AND2x2`` gate on ``scan_en``, and none of the cluster's. ``flow/eco.tcl`` calls the same procedure.
 - ``Makefile``: the top's chain is route, swap, final again (``SWAP_SOURCE_pca_top ?= route``); the ECO
   stage stays, run by ``make eco-pca_top``, for violations that a routed database still shows. Thread
   counts are pinned for each level: the cluster's flow at 8 (as C13), the top's at 14 (as T26 and
@@ -73,3 +75,61 @@ The worst setup path at SS in ``func`` lies inside the clusters (``g_column[5].u
 H8's SDC names ``u_axi.u_write.current_source[2]_reg/CLK`` as the ``clk`` reference. It picks the
 register nearest the mean at both corners at once. T29S picks ``list_base[31]_reg`` in its SS session
 alone. Both are registers of the top.
+
+Release run (R3)
+----------------
+
+In a clean clone of commit 90ed6eb, with ``build`` linked to an empty folder:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_FLAGS_pca_cluster=--release SIGNOFF_FLAGS_pca_top=--record \
+     HANDOFF_RUN_pca_cluster=R3 HANDOFF_RUN_pca_top=R3
+
+started at 09:00 UTC. The top's sign-off takes ``--record`` since its layout is new; the cluster has
+nothing pending and takes the release bars.
+
+The cluster's half
+~~~~~~~~~~~~~~~~~~
+
+- Flow, views and GDS beside the top's synthesis: 3,680 s. The cluster's placed, routed and final
+  databases, its netlist, GDS, LEF abstract and the three timing views are byte-identical to C13's;
+  the SPEF differs in its date line alone. The place stage buffered no port (``place: 0 output ports
+  buffered beside their driver``).
+- Hand-off views (``make handoff-pca_cluster``): written and checked, the manifest naming R3 and
+  90ed6eb; 236 s.
+- ``signoff run signoff/pca_cluster.toml -j 3 --release``, beside the top's flow: **SIGNOFF PASS** with
+  the release bars, 29 checks (``record`` among them, 23 of 23 figures within their bounds), ``gatesim``
+  22 of 22, mutants 26 of 30 and control 16 of 20; setup +1.1 ps at SS and hold +5.0 ps at FF in
+  ``func``, IR 0.37%, 53.72 mW, as C13S; 2,790 s.
+- Own checks: scan shift of 12 chains and 6,495 flops (107 s), SLVT 0.6% (273 of 49,616 logic cells)
+  and the clock report pass.
+
+The top's half
+~~~~~~~~~~~~~~
+
+- Flow (``make gds-pca_top``, 14 threads, beside the cluster's sign-off): 11,517 s. The place stage
+  buffered the 48 cluster ``scan_out`` ports (setup WNS +0.1 ps); after the tree -15.6 ps; the
+  global-route stage with its margins +20.1 ps at SS, 0 overflow, 971 hold buffers, 94,766 logic cells;
+  detailed route to **0 violations** in 1 h 30 min (peak 33.9 GB); the Vt swap stage and the final
+  stage. No ECO stage ran.
+- Hand-off views (``make handoff-pca_top``): written and checked, the manifest naming R3 and 90ed6eb;
+  981 s.
+- ``signoff run signoff/pca_top.toml -j 12 --record``: 3,893 s. **SIGNOFF FAIL**: 27 checks pass, among
+  them slack (setup +8.4 ps at SS, hold +6.1 ps at FF, in every mode), drc, lvs, routing (0
+  violations), clocks, ir (1.86% at worst), gatesim 24 of 24, mutants, coverage, bench, goals and
+  levels; power 319.89 mW; ``size`` open under its pending row (72,757 cells); ``electrical`` **fails**
+  on slew: three pins over 320 ps at SS in every mode, worst ``wire3855/A`` at 496.4 ps (488.1 ps at
+  TT, 484.9 ps at FF) and ``g_boundary[0].u_clamp.g_clamp[160].u_and/A`` at 327.8 ps. T29, built
+  through the ECO stage, had none (worst 306.7 ps). The cause is not analysed; the ECO stage, whose
+  slew repair cured T27's misses, was not run on R3. ``runs/signoff.csv`` took R3's figures.
+- Own checks, beside the sign-off run: scan shift of 78 chains (604 s), SLVT 1.6% (1,479 of 94,766),
+  clock report, four-state (82 s), power-off on the final netlists (2,101 s) pass; after it, flat
+  timing under R3's standalone SDCs passes every session (924 s): setup +1.1 ps at SS in ``func``
+  (inside the clusters), +8.4 ps in ``clusters_off``, +32.9 ps in ``scan_shift``; hold +5.0 ps at FF
+  at worst.
+
+R3 took 5 h 34 min 38 s in all (peak 34.7 GB) and exited 2, on the top's sign-off verdict alone.
+Release 1.0 of both levels is therefore not made: the cluster of 90ed6eb passes with the release bars
+(its layout byte-identical to release 1.0's cluster, R2, and to C13); the top misses on electrical and
+size.
