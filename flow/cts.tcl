@@ -97,7 +97,7 @@ foreach gate [lsort -unique $originals] {
 }
 if {[dict size $groups]} {
   estimate_parasitics -placement
-  repair_design
+  repair_design {*}$::repair_design_options
   restore_kept
 }
 

@@ -104,7 +104,7 @@ puts "eco: $port_buffers output ports buffered"
 # cost setup in T24 (929 buffers whose nets had no wires while they were
 # timed: -61.2 ps after the route against +5.9 ps read before it). Only the
 # changed nets are routed again now, so the margin is 15%.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_design {*}$repair_design_options -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 restore_kept
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 restore_kept
@@ -115,7 +115,7 @@ restore_kept
 # only there. Both are repaired under the shift mode's constraints, and the
 # functional ones are read again.
 read_mode_constraints $shift_sdc
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_design {*}$repair_design_options -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 restore_kept
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 restore_kept

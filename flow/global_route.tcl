@@ -42,7 +42,7 @@ if {![info exists global_route_setup_margin]} {
   set global_route_setup_margin $setup_margin
 }
 proc repair_on_global_routes {} {
-  repair_design {*}$::global_route_design_margins
+  repair_design {*}$::repair_design_options {*}$::global_route_design_margins
   restore_kept
   repair_timing -setup -setup_margin $::global_route_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
   restore_kept

@@ -156,3 +156,13 @@ set layer_adjustments {M4 0.12 M6 0.12}
 # nets had no wires; here they are routed globally as they are made.
 set global_route_design_margins {-slew_margin 30 -cap_margin 10}
 set global_route_setup_margin 20
+
+# R3's signed-off wires still broke the slew limit on the longest repeater
+# spans. The resizer spaced its wire buffers about 200 um apart, and its
+# estimates read such a span within the 30% margin, but sign-off read 496.4 ps
+# at SS on one routed on M2 (wire3855/A, 199 um of M2, 6.6 kohm and 39 fF)
+# and 250 to 323 ps on eight more of 192 to 230 um (probe S14). The span's own
+# RC sets that slew (484.9 ps at FF), and it grows with the square of the
+# length, so every repair at this level keeps a net's wire to 130 um:
+# (130 / 215)^2 of the worst span's slew is about 180 ps.
+set repair_design_options {-max_wire_length 130}

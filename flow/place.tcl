@@ -154,7 +154,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 unset_case_analysis [get_ports {scan_en test_mode}]
 puts "place: [buffer_bare_outputs BUFx4f_ASAP7_75t_L] output ports buffered beside their driver"
-repair_design
+repair_design {*}$repair_design_options
 restore_kept
 read_constraints
 

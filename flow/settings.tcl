@@ -54,6 +54,11 @@ set hold_buffer BUFx2_ASAP7_75t_L
 # LEVEL
 source flow/$design.tcl
 
+# Options that every repair_design of the level takes.
+if {![info exists repair_design_options]} {
+  set repair_design_options {}
+}
+
 # Hardened blocks come as the abstract of their own placed run, one view a corner.
 set corner_libraries {slow SS fast FF typical TT}
 set block_lefs {}
