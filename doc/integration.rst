@@ -403,6 +403,15 @@ from the final database, and each SDC by ``scripts/write_sdc.tcl``. ``MANIFEST.t
 the commit, the source of each file followed through links, with its date, and the sha256 of every file
 and of each database. ``README.txt`` describes the files.
 
+Timing models. Each corner's view is written in a session of its own by ``write_timing_model``, which
+gives the block's pins no slew limit. The abstract stage (``flow/abstract.tcl``) writes on every pin
+and bus group the smallest slew limit that the kit's libraries of that corner state, 320 ps, so the
+level above repairs and signs off the slew at each of the block's pins as at a cell's. The cluster was
+signed off with a ``BUFx2`` driving each input (``constraints/pca_cluster_boundary.sdc``); its setup
+and hold constraints in the views are single numbers that take no account of the input slew. Without
+the limit, R3's top drove 351 of the clusters' input pins over 320 ps at SS, up to 1,068 ps (probe
+S14); the views of R3 and earlier runs carry no limit.
+
 Parasitics. The kit has one set of extraction rules (``rcx_patterns.rules``, one density model and no
 process corners), so one SPEF is handed off for every corner. The sign-off command also extracts once
 with those rules and writes the same file as ``SS.spef``, ``FF.spef`` and ``TT.spef``, which compare
@@ -457,8 +466,9 @@ Checks on the built views (``make handoff-check-LEVEL``, logs in ``build/handoff
      - ``pca_top`` (T29, H8)
    * - Liberty
      - each corner's view reads in sta with the level as its only cell, its pins are the netlist's
-       ports plus the UPF's supply ports, and the mean of its delay tables orders the corners fast,
-       typical, slow
+       ports plus the UPF's supply ports, the mean of its delay tables orders the corners fast,
+       typical, slow, and every pin and bus group states a ``max_transition`` (added to the check
+       after the runs in this table; see below)
      - pass, 382 pins (380 ports, ``VDDS``, ``VSS``), means 229.4, 291.4, 397.3 ps
      - pass, 1,181 pins (1,178 ports, ``VDD``, ``VDDS``, ``VSS``), means 418.5, 519.9, 695.9 ps
    * - Netlist
@@ -485,7 +495,9 @@ Checks on the built views (``make handoff-check-LEVEL``, logs in ``build/handoff
 Each check was seen to fail on a bad input once. ``make handoff-sdc-bad`` fails on a load on a port
 that does not exist and on a sourced file, each for its own reason. The layout check fails on the top's GDS given as the cluster's, and on a
 copy of the cluster's GDS with one shape removed. The Liberty check fails on the top's slow view given
-as the cluster's, and on the cluster's slow view given as its fast one. The cluster's abstract and slow
+as the cluster's, and on the cluster's slow view given as its fast one. Its ``max_transition`` rule
+fails on R3's cluster views (398 of 398 groups in each corner state none) and passes on the same views
+with the abstract stage's limit written in (probe S14). The cluster's abstract and slow
 timing model, written again from C6's database by ``flow/abstract.tcl``, equal the handed-off files
 byte for byte.
 

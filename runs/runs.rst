@@ -902,6 +902,22 @@ Own checks (each is described, with its bad case, in the document named):
        ``wire3855/A`` 496.4 ps at SS), size open; views, scan shift, SLVT 1.6%, clock report,
        four-state, power-off and flat timing (+1.1 ps, +5.0 ps) pass. 5 h 34 min 38 s, exit 2
        (``runs/tenth_pass.rst``)
+   * - S14
+     - probe: slew on R3's routed top at SS. A session on R3's final database and sign-off SPEF with
+       every input pin's slew listed; a flat-timing session (both netlists, as F8) with
+       ``report_check_types -max_slew`` added; the same top session with the cluster's slow view
+       given ``max_transition`` on its pins; and, on R3's global-route database with those views,
+       ``repair_design -max_wire_length 130`` at the stage's margins on placement estimates (script
+       copies outside the repository)
+     - R3 (90ed6eb); the views and limit of c061fea
+     - 351 of the clusters' input pins over 320 ps at SS (up to 1,068 ps on ``u_cluster0/cfg_c_in[3]``;
+       247 on ``fetch_rsp_data``), unseen by R3's sign-off since the cluster's views carry no slew
+       limit; the flat session lists 351: 348 input and hold buffers just inside the clusters and R3's 3
+       (the clamp's pin 336.4 ps there). With the limit on
+       the view's pins the top session lists 354 pins (the 351 and R3's 3). The 200 um repeater spans:
+       ``wire3855/A`` 496.4 ps on 199 um of M2 (6.6 kohm, 39 fF); eight more spans of 192 to 230 um
+       at 250 to 323 ps. The repair probe took 389 violations on placement estimates to 30 (cluster
+       ``scan_in`` pins, whose drivers case analysis holds constant in that session) with 566 buffers
 
 Records:
 

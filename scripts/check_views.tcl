@@ -96,6 +96,18 @@ if {![info exists ::env(SDC)]} {
     } else {
       puts "$file: $library, [llength $pins] pins, the netlist's [llength $ports] ports and the supplies $supplies"
     }
+    # Every pin states the kit's slew limit (flow/abstract.tcl): a view without
+    # one leaves the next level's slew at the block's pins unjudged.
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set groups [regexp -all {\m(?:pin|bus)\("[^"]+"\)\s*\{} $text]
+    set limited [regexp -all {\m(?:pin|bus)\("[^"]+"\)\s*\{[^\{\}]*?\mmax_transition\s*:\s*[0-9.]+\s*;} $text]
+    if {!$groups || $limited != $groups} {
+      fail "$file: [expr {$groups - $limited}] of $groups pin and bus groups state no max_transition"
+    } else {
+      puts "$file: all $groups pin and bus groups state a max_transition"
+    }
     dict set delays $corner [mean_delay $file]
   }
 
