@@ -485,3 +485,25 @@ does not fix, and has not had a review of its own yet.
        violations.
      - T28 and T29S (``runs/ninth_pass.rst``): ``port_buffers`` passes, no pin over a capacitance or
        slew limit in any mode; R3's top (``runs/tenth_pass.rst``) for the place stage's buffers
+   * - X21
+     - The cluster's timing views, written by ``write_timing_model``, give its pins no slew limit, so
+       neither the top's repair nor its sign-off judged the slew at the clusters' pins. R3's top drove
+       351 of them over 320 ps at SS, up to 1,068 ps (``fetch_rsp_data``, ``scan_in`` and the work and
+       configuration inputs), where the cluster was signed off with a ``BUFx2`` on every input, and its
+       views' setup and hold are single numbers that ignore the input slew. Flat, 348 input and hold
+       buffers just inside the clusters read over the limit (probe S14).
+     - high
+     - The abstract stage writes on every pin and bus group of each view the smallest slew limit that
+       the kit's libraries of that corner state (320 ps); a library default would not serve, since
+       OpenSTA applies it to output pins only. The hand-off check needs the limit in every group.
+     - S14 (R3's views fail the check; the top session with the limit lists the 351 pins); R4
+       (``runs/eleventh_pass.rst``)
+   * - X22
+     - The resizer spaced the top's wire buffers about 200 um apart. Its estimates read those spans
+       within the global-route stage's 30% slew margin, but routed on M2 one read 496.4 ps at sign-off
+       (``wire3855/A``, R3), and eight more of 192 to 230 um read 250 to 323 ps. The span's own RC sets
+       that slew, which grows with the square of its length.
+     - medium
+     - Every ``repair_design`` of the top keeps a net's wire to 130 um (``repair_design_options``);
+       the cluster's stages are unchanged.
+     - S14; R4 (``runs/eleventh_pass.rst``)

@@ -950,6 +950,9 @@ Records:
   P13).
 - ``tenth_pass.rst``: the place stage's port buffers, flat timing's reference (F8P, F8) and the
   release run of both levels from a clean checkout (R3).
+- ``eleventh_pass.rst``: the slew at the clusters' pins and on the top's long repeater spans (S14), the
+  views' slew limit and the top's wire length, and the release run of both levels from a clean
+  checkout (R4).
 - ``ninth_pass.rst``: T26 through the ECO stage (T28), the Vt swap and final stages (V2, T29), T29's
   full sign-off (T29S) and own checks (K11, H8, F7, P14, S13), with T29's routed picture
   (``pca_top_t29_route.png``) and worst paths (``pca_top_t29_paths.txt``).

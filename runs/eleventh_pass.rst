@@ -1,0 +1,51 @@
+Eleventh pass (S14, R4)
+=======================
+
+This pass changed no RTL. It found why R3's top failed on slew, and a wider miss that R3's sign-off
+could not see, fixed both in the flow (c061fea), and ran ``make signoff`` of both levels again from a
+clean checkout (R4).
+
+Slew on R3's routed top (probe S14)
+-----------------------------------
+
+Four sessions on R3's files, with script copies outside the repository:
+
+- The top's final database with sign-off's ``SS.spef``, every input pin's slew listed. Beside R3's three
+  failing pins, 351 input pins of the clusters read over 320 ps, up to 1,068 ps
+  (``u_cluster0/cfg_c_in[3]``): 247 on ``fetch_rsp_data``, 29 on ``scan_in``, 18 on
+  ``work_centroid``, the rest on the other configuration and work inputs. The cluster was signed off
+  with a ``BUFx2`` driving every input (``constraints/pca_cluster_boundary.sdc``). R3's sign-off did not
+  list these pins: ``write_timing_model`` gives a view's pins no slew limit, so neither the top's repair
+  nor sign-off judged them.
+- Flat timing (both netlists and both SPEFs, as F8) in ``func`` at SS with ``report_check_types
+  -max_slew`` added: 351 pins over the limit, 348 of them the clusters' input and hold buffers just
+  inside the boundary, and R3's three. Setup +1.1 ps, as F8 and R3.
+- The top session again with the cluster's slow view given ``default_max_transition : 320``: still
+  only R3's three pins. OpenSTA applies a library's default slew limit to output pins alone. With
+  ``max_transition : 320`` written on each pin and bus group, the session lists 354 pins (the 351 and
+  R3's three).
+- R3's three pins: ``wire3855/A`` (496.4 ps at SS, 484.9 ps at FF) ends a 215 um net from
+  ``wire3856``, a ``BUFx10`` 199 um away, routed on M2: 6.6 kohm and 39 fF in sign-off's SPEF, 22.8 fF
+  of it coupling to one neighbour. The resizer spaces its wire buffers about 200 um apart; eight more
+  spans of 192 to 230 um read 250 to 323 ps. Since the span's own RC sets its slew (nearly equal at SS
+  and FF), and that slew grows with the square of its length, the top's repairs now keep every net's
+  wire to 130 um. ``g_boundary[0].u_clamp.g_clamp[160].u_and/A`` (327.8 ps) is 131 um of M4 from
+  ``u_cluster0/fetch_req_index[7]``; ``wire3621/A`` (323.0 ps) ends a 200 um span of M4.
+- On R3's global-route database, with the new views and ``repair_design -max_wire_length 130`` at the
+  stage's margins (placement estimates): 389 slew violations before, 30 after, with 566 buffers. The 30
+  are cluster ``scan_in`` pins whose drivers case analysis holds constant in that session; the flow's
+  place stage and the global-route stage's second repair run with ``scan_en`` and ``test_mode`` free.
+
+Changes
+-------
+
+- ``flow/abstract.tcl`` (c061fea): each timing view states on every pin and bus group the smallest slew
+  limit that the kit's libraries of its corner give (320 ps; the SIMPLE libraries' default of
+  4,000 ps stands above their pins' 320). The stage stops if a library states no limit, the time units
+  differ or not every group took it.
+- ``flow/pca_top.tcl``, ``flow/settings.tcl`` and the stages (c061fea): ``repair_design_options``, empty
+  by default, goes to every ``repair_design`` of a level (place, clock tree, global route, ECO); the top
+  sets ``-max_wire_length 130``.
+- ``scripts/check_views.tcl`` (43a0edc): the hand-off Liberty check also needs a ``max_transition`` in
+  every pin and bus group. It fails on R3's cluster views (398 of 398 groups in each corner) and passes
+  on the same views with the limit written in.
