@@ -49,3 +49,33 @@ Changes
 - ``scripts/check_views.tcl`` (43a0edc): the hand-off Liberty check also needs a ``max_transition`` in
   every pin and bus group. It fails on R3's cluster views (398 of 398 groups in each corner) and passes
   on the same views with the limit written in.
+
+Release run (R4)
+----------------
+
+In a clean clone of commit c061fea, with ``build`` linked to an empty folder:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_FLAGS_pca_cluster=--release SIGNOFF_FLAGS_pca_top=--record \
+     HANDOFF_RUN_pca_cluster=R4 HANDOFF_RUN_pca_top=R4
+
+started at 17:30 UTC. A clean-clone CI run of the same commit ran beside its first 19 minutes.
+
+The cluster's half
+~~~~~~~~~~~~~~~~~~
+
+- Flow, views and GDS beside the top's synthesis: 4,497 s (3,680 s in R3, which ran alone). The
+  cluster's placed, clock-tree, routed and final databases, netlist and GDS are byte-identical to R3's
+  (and so to C13's). Its global-route database is not: it is 40 bytes shorter and differs from
+  byte 25,821,904 on, while the stage's log reads the same repairs and figures (times aside), and the
+  routed database that follows is identical. The cause was not found. The timing views now state the slew limit: the
+  abstract stage wrote ``max_transition : 320`` on 398 pin and bus groups in each corner.
+- Hand-off views (``make handoff-pca_cluster``): written and checked, the manifest naming R4 and
+  c061fea; 329 s. The Liberty check of 43a0edc, run afterwards on these views, passes (398 of 398
+  groups state a ``max_transition``; mean delays 229.4, 291.4, 397.3 ps).
+- ``signoff run signoff/pca_cluster.toml -j 3 --release``, beside the top's flow: **SIGNOFF PASS** with
+  the release bars, 29 checks; every figure equals R3's but the RTL simulation's time: setup +1.1 ps at
+  SS and hold +5.0 ps at FF in ``func``, IR 0.37%, 53.72 mW, mutants 26 of 30 and control 16 of 20;
+  2,858 s.
+- Own checks: scan shift of 12 chains and 6,495 flops (118 s), SLVT 0.6% and the clock report pass.
