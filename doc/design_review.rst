@@ -497,7 +497,7 @@ does not fix, and has not had a review of its own yet.
        the kit's libraries of that corner state (320 ps); a library default would not serve, since
        OpenSTA applies it to output pins only. The hand-off check needs the limit in every group.
      - S14 (R3's views fail the check; the top session with the limit lists the 351 pins); R4
-       (``runs/eleventh_pass.rst``)
+       (``runs/eleventh_pass.rst``): no cluster pin over the limit at sign-off
    * - X22
      - The resizer spaced the top's wire buffers about 200 um apart. Its estimates read those spans
        within the global-route stage's 30% slew margin, but routed on M2 one read 496.4 ps at sign-off
@@ -505,5 +505,7 @@ does not fix, and has not had a review of its own yet.
        that slew, which grows with the square of its length.
      - medium
      - Every ``repair_design`` of the top keeps a net's wire to 130 um (``repair_design_options``);
-       the cluster's stages are unchanged.
-     - S14; R4 (``runs/eleventh_pass.rst``)
+       the cluster's stages are unchanged. Not cured: R4 has four such spans over the limit (worst
+       532.1 ps), each about 200 um along the die's south edge below the south-west cluster, where no
+       buffer can stand (pending).
+     - S14; R4 (``runs/eleventh_pass.rst``), which still fails

@@ -79,3 +79,59 @@ The cluster's half
   SS and hold +5.0 ps at FF in ``func``, IR 0.37%, 53.72 mW, mutants 26 of 30 and control 16 of 20;
   2,858 s.
 - Own checks: scan shift of 12 chains and 6,495 flops (118 s), SLVT 0.6% and the clock report pass.
+
+The top's half
+~~~~~~~~~~~~~~
+
+- Flow (``make gds-pca_top``, 14 threads, beside the cluster's sign-off), from 18:44 to 22:36 UTC.
+  The place stage buffered the 48 cluster ``scan_out`` ports and its repair found 1,565 slew
+  violations and inserted 5,058 buffers in 1,655 nets (R3: 1,507, 4,076 in 1,365), setup WNS +1.0 ps
+  (R3 +0.1 ps); after the tree -3.7 ps (R3 -15.6 ps); the global-route stage found 669 slew violations
+  in its first repair (R3: 958) and 54 in its second, inserted 915 hold buffers (R3: 971), and ended
+  at +16.3 ps at SS with 0 overflow and 95,937 cells (R3: +20.1 ps, 94,766). Detailed route reached
+  **0 violations** in 1 h 47 min (R3: 1 h 30 min; peak 34.9 GB). The Vt swap stage, on the extracted
+  routed database, gave 40 cells their SLVT twins (setup +1.0 ps before, +7.7 ps after at SS; hold
+  +2.0 ps over both corners); then the final stage and GDS. No ECO stage ran.
+- The routed top (``pca_top_r4_route.png``, from R4's final database by ``flow/cells.tcl`` and
+  ``scripts/layout_picture.py``):
+
+  .. image:: pca_top_r4_route.png
+     :width: 480
+
+- ``signoff run signoff/pca_top.toml -j 12 --record``, started at 22:37 UTC beside the top's views and
+  own checks. Its results by 23:00 UTC, when this record was written with the run still going (``ir``,
+  ``lvs``, ``routing``, ``drc`` and the rest had not reported): 14 checks pass, among them slack (63
+  of 63 items: setup +7.7 ps at SS and hold +2.0 ps at FF in ``func`` and ``clusters_off``, setup
+  +31.3 ps in ``scan_shift``), ``gatesim`` 24 of 24, mutants, coverage, equiv, crossings, corners,
+  grid and parasitics; ``size`` open under its pending row. ``electrical`` fails on slew again: four
+  pins over 320 ps at SS in every mode, none of them a cluster pin, so the 351 pins of S14 are cured:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Pin
+       - Slew at SS (ps)
+       - Net
+     * - ``wire1648/A``
+       - 532.1
+       - 202 um of M2 along the die's south edge, from ``port_buffer1197`` at x = 239 um to x = 38 um
+     * - ``wire4836/A``
+       - 500.8
+       - 199 um of M2 and 16 um of M3 along the south edge, from ``wire4837`` at x = 38 um to x = 238 um
+     * - ``wire1645/A``
+       - 392.9
+       - 200 um of M6 along the south edge, from ``port_buffer1200`` (a ``BUFx4f``) at x = 238 um to
+         x = 38 um
+     * - ``wire14477/A``
+       - 326.2
+       - 197 um of M6 along the south edge, from ``wire4588`` at x = 38 um to x = 239 um
+
+  All four spans run below the south-west cluster, from the west flank to the spine: the top
+  places no cell over a hardened block, so no buffer can stand between the block's two sides, and
+  the 130 um wire limit (review X22) cannot split them. R3's ``wire3855/A`` was the same span. The
+  cure must reach the cause: the port's pin and its logic at opposite ends of a cluster, or such a
+  span's wire on a low-resistance layer. Neither was tried.
+
+The top's sign-off, views, own checks and flat timing were still running at the end of the session.
+Release 1.0 of both levels is not made: the top fails ``electrical`` on four slew pins and ``size``
+stays open. The cluster of c061fea passes with the release bars.

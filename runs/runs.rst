@@ -918,6 +918,18 @@ Own checks (each is described, with its bad case, in the document named):
        ``wire3855/A`` 496.4 ps on 199 um of M2 (6.6 kohm, 39 fF); eight more spans of 192 to 230 um
        at 250 to 323 ps. The repair probe took 389 violations on placement estimates to 30 (cluster
        ``scan_in`` pins, whose drivers case analysis holds constant in that session) with 566 buffers
+   * - R4
+     - ``make signoff SIGNOFF_FLAGS_pca_cluster=--release SIGNOFF_FLAGS_pca_top=--record
+       HANDOFF_RUN_pca_cluster=R4 HANDOFF_RUN_pca_top=R4`` in a clean checkout with an empty build folder
+       (both levels; cluster flow at 8 threads, top flow at 14)
+     - c061fea
+     - cluster: layout byte-identical to R3's, views with the slew limit, ``SIGNOFF PASS`` with the
+       release bars (29 checks, 2,858 s at 3 jobs), views and own checks pass. Top: place +1.0 ps,
+       tree -3.7 ps, global route +16.3 ps with 0 overflow and 95,937 cells, detailed route to 0
+       violations in 1 h 47 min, Vt swap +7.7 ps; sign-off (partial when recorded): slack passes (setup
+       +7.7 ps SS, hold +2.0 ps FF), gatesim 24 of 24, size open, electrical fails on 4 slew pins
+       (worst ``wire1648/A`` 532.1 ps), no cluster pin over the limit. The run was still going at the
+       session's end (``runs/eleventh_pass.rst``)
 
 Records:
 
