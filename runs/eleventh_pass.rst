@@ -126,7 +126,11 @@ The top's half
        - 326.2
        - 197 um of M6 along the south edge, from ``wire4588`` at x = 38 um to x = 239 um
 
-  All four spans run below the south-west cluster, from the west flank to the spine: the top
+  Two of the spans carry cluster scan outputs: ``scan_out[30]`` and ``scan_out[33]`` leave on the
+  south edge at x = 28 to 29 um, while their drivers, the ``AND2x2`` gates of ``clamped_scan_out[0]``
+  and ``[3]`` with ``scan_en``, and their port buffers stand at x = 239 um in the gap between the
+  southern clusters. ``wire4836`` carries ``test_mode`` from its west port, and ``wire14477`` the net of
+  the input buffer ``input375`` at x = 38 um, both into the gap. All four spans run below the south-west cluster, from the west flank to the spine: the top
   places no cell over a hardened block, so no buffer can stand between the block's two sides, and
   the 130 um wire limit (review X22) cannot split them. R3's ``wire3855/A`` was the same span. The
   cure must reach the cause: the port's pin and its logic at opposite ends of a cluster, or such a
