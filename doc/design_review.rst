@@ -507,5 +507,17 @@ does not fix, and has not had a review of its own yet.
      - Every ``repair_design`` of the top keeps a net's wire to 130 um (``repair_design_options``);
        the cluster's stages are unchanged. Not cured: R4 has four such spans over the limit (worst
        532.1 ps), each about 200 um along the die's south edge below the south-west cluster, where no
-       buffer can stand (pending).
+       buffer can stand (X23).
      - S14; R4 (``runs/eleventh_pass.rst``), which still fails
+   * - X23
+     - The test pins stood on the south edge of the west flank, while the south-west cluster's
+       ``scan_out`` pins and the south-east cluster's test inputs sit at the channel between the
+       southern clusters. Placement set the clamps and port buffers of those nets low in the channel,
+       so the router took the die's 2.16 um margin below the south-west cluster, about 200 um with no
+       row for a buffer. R4 read four such spans over 320 ps at SS (worst ``wire1648/A``, 532.1 ps, on
+       ``scan_out[30]``).
+     - medium
+     - The test pins move to the west edge of the south-west flank, in the 40 um just below the
+       spine. From there to any cell in the channel the way along the spine is the shorter one, and
+       the spine has rows for the repeaters.
+     - R5 (``runs/twelfth_pass.rst``)

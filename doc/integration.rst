@@ -220,14 +220,14 @@ the pin order view (``pca_top_pins.tsv``).
      - ``stream_in_data``, ``stream_in_valid``
      - M4, M6
      - y 100.7 to 220.1
+   * - west
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - M4, M6
+     - y 60.6 to 100.3
    * - east
      - ``stream_out_data``, ``stream_out_valid``
      - M4, M6
      - y 100.7 to 220.1
-   * - south
-     - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
-     - M5, M7
-     - x 2.3 to 39.9
    * - south
      - ``clk``, ``rst_n``
      - M5, M7

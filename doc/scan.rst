@@ -5,7 +5,7 @@ Every flop of both levels is an ASAP7 scan flop (``SDFHx1`` to ``SDFHx3``) after
 swap, apart from the flops with an asynchronous clear or set, which the kit's scan flop lacks: the reset
 synchronizers' catch stages and, at the top, the five AXI handshake port flops and their hold pair. The kit's scan flop has only a QN output, so each stage of a chain inverts. ``flow/place.tcl``
 stitches the chains by location: ``scan_in[i]`` drives SI of the first flop, each QN drives SI of the
-next, and the last QN drives ``scan_out[i]``. At the top, whose scan ports stand in the south-west flank,
+next, and the last QN drives ``scan_out[i]``. At the top, whose scan ports stand on the west edge below the spine,
 each chain starts and ends on its flops nearest its two ports. The scan input and output are timed
 against their 400 ps port budgets in functional mode as well, since the flop's setup check on SI does
 not depend on SE, so the long way across the spine must be a hop between two flops. We simulate the

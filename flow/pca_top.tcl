@@ -46,15 +46,25 @@ set pair_gap 10.0
 # write channels over the east flank, on M5 and M7. The global router gives
 # no layer any room over a cluster, so pins over the clusters could only reach
 # the spine through the channel between them. The stream enters west and
-# leaves east on M4 and M6. Everything else is on the south
-# edge: test pins in the west flank, clk and rst_n in the channel between the
-# clusters, APB, the power handshake and irq in the east flank.
+# leaves east on M4 and M6. The test pins stand on the west edge of the
+# south-west flank, just below the stream, also on M4 and M6. Everything else
+# is on the south edge: clk and rst_n in the channel between the clusters,
+# APB, the power handshake and irq in the east flank.
 set pin_sides {
   {m_axi_* north {M5 M7}}
   {stream_in_* west {M4 M6}}
   {stream_out_* east {M4 M6}}
+  {scan_* west {M4 M6}}
+  {test_mode west {M4 M6}}
   {* south {M5 M7}}
 }
+
+# The test pins stood on the south edge of the west flank until R4. Nets from
+# there to the channel between the southern clusters took the die's margin
+# below the south-west cluster, 200 um where no buffer can stand, and four of
+# them broke the slew limit at sign-off. Within this stretch below the spine,
+# the way along the spine is always the shorter one.
+set test_pin_stretch 40.0
 
 # POWER GRID
 set bump_pitch 50.0
@@ -79,7 +89,7 @@ set chain_band 5.4
 set asynchronous_inputs {vdds_good}
 set max_chain_length 600
 
-# The scan ports stand in the south-west flank, up to 450 um from a chain, so
+# The scan ports stand at the west end, up to 450 um from a chain, so
 # each chain ends on its flop nearest its scan_out port.
 set chain_end_at_port 1
 

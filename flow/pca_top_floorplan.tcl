@@ -158,7 +158,7 @@ place_group [ports_like {m_axi_aw* m_axi_w* m_axi_b*}] north {M5 M7} [expr {$die
   [expr {$die_width - $m}]
 place_group [ports_like stream_in_*] west {M4 M6} $spine_bottom $spine_top
 place_group [ports_like stream_out_*] east {M4 M6} $spine_bottom $spine_top
-place_group [ports_like {scan_* test_mode}] south {M5 M7} $m [expr {$m + $flank}]
+place_group [ports_like {scan_* test_mode}] west {M4 M6} [expr {$spine_bottom - $test_pin_stretch}] $spine_bottom
 place_group [ports_like {clk rst_n}] south {M5 M7} [expr {$west + $cluster_width}] $east
 place_group [ports_like {pclk presetn apb_* vdds_* irq}] south {M5 M7} \
   [expr {$east + $cluster_width}] [expr {$die_width - $m}]

@@ -926,10 +926,11 @@ Own checks (each is described, with its bad case, in the document named):
      - cluster: layout byte-identical to R3's, views with the slew limit, ``SIGNOFF PASS`` with the
        release bars (29 checks, 2,858 s at 3 jobs), views and own checks pass. Top: place +1.0 ps,
        tree -3.7 ps, global route +16.3 ps with 0 overflow and 95,937 cells, detailed route to 0
-       violations in 1 h 47 min, Vt swap +7.7 ps; sign-off (partial when recorded): slack passes (setup
-       +7.7 ps SS, hold +2.0 ps FF), gatesim 24 of 24, size open, electrical fails on 4 slew pins
-       (worst ``wire1648/A`` 532.1 ps), no cluster pin over the limit. The run was still going at the
-       session's end (``runs/eleventh_pass.rst``)
+       violations in 1 h 47 min, Vt swap +7.7 ps; sign-off 4,851 s at 12 jobs: slack passes (setup
+       +7.7 ps SS, hold +2.0 ps FF), DRC, LVS, IR, gatesim 24 of 24 and the rest pass, size open,
+       electrical fails on 4 slew pins (worst ``wire1648/A`` 532.1 ps), no cluster pin over the
+       limit. Scan shift, SLVT, clock report, four-state, power-off and flat timing exit 0; their
+       figures and the total time were lost with the build folder (``runs/eleventh_pass.rst``)
 
 Records:
 
