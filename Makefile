@@ -46,15 +46,16 @@ INPUTS_global_route = flow/global_route.tcl build/$(1)/cts.odb $(call FINISH,$(1
 INPUTS_route = flow/route.tcl build/$(1)/global_route.odb $(call FINISH,$(1))
 INPUTS_eco = flow/eco.tcl build/$(1)/route.odb $(call FINISH,$(1))
 # The cluster's final stage takes its routed database. The top's chain is
-# route, swap, final: the Vt swap stage (make swap-LEVEL) gives the cells of
-# the paths that miss setup on the routed wires their SLVT twins, with no new
-# route. The ECO stage (make eco-LEVEL) stands ready for the last violations:
-# it repairs the routed database under the functional and scan shift
-# constraints with new cells and routes every signal net again (a full
-# detailed route, about 2 h at the top on 14 threads). SWAP_SOURCE_LEVEL
-# (route or eco) and FINAL_SOURCE_LEVEL (route, eco or swap) on make's
-# command line pick another chain.
-SWAP_SOURCE_pca_top ?= route
+# route, eco, swap, final. The ECO stage (make eco-LEVEL) repairs the routed
+# database on its extracted wires under the functional and scan shift
+# constraints with new cells, and routes every signal net again (a full
+# detailed route). R5, routed without it, missed on two nets that only the
+# routed wires show (an INVx1 on 30 fF of clamp enable, and a scan input's
+# hold at FF). The Vt swap stage (make swap-LEVEL) then gives the cells of the
+# paths that miss setup on the routed wires their SLVT twins, with no new
+# route. SWAP_SOURCE_LEVEL (route or eco) and FINAL_SOURCE_LEVEL (route, eco
+# or swap) on make's command line pick another chain.
+SWAP_SOURCE_pca_top ?= eco
 SWAP_SOURCE = $(or $(SWAP_SOURCE_$(1)),route)
 INPUTS_swap = flow/swap.tcl build/$(1)/$(call SWAP_SOURCE,$(1)).odb $(call FINISH,$(1))
 FINAL_SOURCE_pca_top ?= swap
