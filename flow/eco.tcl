@@ -90,6 +90,113 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# PORT REGISTERS
+# Port budgets count from the registers' mean arrival. The tree stage hangs
+# port registers later than port_skew_targets one buffer earlier on
+# placement estimates, but R5's routed tree left 20 registers of the R
+# channel's slice up to 48.1 ps after the mean at SS, against the 44.4 ps (5%
+# of the period) that sign-off allows. On the routed wires, every port
+# register later than eco_port_skew_limit goes one buffer earlier, as in the
+# tree stage. The limit stays above the tree stage's target, since an earlier
+# clock takes the same time from the register's input budget.
+set eco_port_skew_limit 38.0
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_leaf {source iterms master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  return "a leaf of its own on [$source getName]"
+}
+
+# A leaf that is the only load of its input net takes the pins onto that net.
+# Any other leaf hangs on a tree node, so the pins get a leaf of their own fed
+# from the node's input.
+proc earlier_leaf {leaf_driver iterms name} {
+  set parent [[$leaf_driver findITerm A] getNet]
+  set loads 0
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 1} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $parent
+    }
+    return [$parent getName]
+  }
+  set node [driver_of $parent]
+  if {$node eq "" || ![string match BUF* [[$node getMaster] getName]]} {
+    error "no buffer drives [$parent getName]"
+  }
+  return [clock_leaf [[$node findITerm A] getNet] $iterms $::leaf_buffer $name]
+}
+
+dict for {clock target} $port_skew_targets {
+  set registers {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock"] {
+    if {![[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
+      lappend registers $pin
+    }
+  }
+  set sum 0.0
+  foreach pin $registers {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+  set cells [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] \
+    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat]]
+  set late {}
+  set worst 0.0
+  foreach cell $cells {
+    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    if {[llength $pin] != 1 || [get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+      continue
+    }
+    set delay [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set worst [expr {max($worst, $delay)}]
+    if {$delay <= $eco_port_skew_limit} {
+      continue
+    }
+    set leaf_driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+      error [format "%s: %.1f ps after the mean, not on a leaf buffer" [get_full_name $pin] $delay]
+    }
+    puts [format "eco: %s %.1f ps after the mean" [get_full_name $pin] $delay]
+    dict lappend late $leaf_driver [sta::sta_to_db_pin $pin]
+  }
+  puts [format "eco: %s port registers at most %.1f ps after the mean of %.1f ps" $clock $worst $mean]
+  set count 0
+  dict for {leaf_driver iterms} $late {
+    puts "eco: [llength $iterms] port registers of [$leaf_driver getName] moved to [earlier_leaf $leaf_driver $iterms eco_${clock}_port_leaf_$count]"
+    incr count
+  }
+}
+
 # Output ports that logic drives directly get a buffer beside their driver
 # (buffer_bare_outputs in the settings). The place stage does the same, so
 # this finds none on a database from the committed place stage; T23S to T27S

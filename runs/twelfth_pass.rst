@@ -27,3 +27,75 @@ the shorter one whenever the heights of the pin and the cell add up to more than
 lower edge (100.4 um), which holds for a cell anywhere between the pins' height and the clusters' pin
 rows. The spine has rows, so the 130 um wire limit (review X22) can split those nets. The change is in ``flow/pca_top.tcl`` (the pin sides) and
 ``flow/pca_top_floorplan.tcl``; the cluster's inputs are unchanged, so its stages are not rebuilt.
+
+Release run (R5)
+----------------
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_FLAGS_pca_cluster=--release SIGNOFF_FLAGS_pca_top=--record \
+     HANDOFF_RUN_pca_cluster=R5 HANDOFF_RUN_pca_top=R5
+
+This ran in a clean clone with ``build`` linked to an empty folder. The clone was made at eddc76a, and
+its first phase (``make -j2 abstract-pca_cluster gds-pca_cluster synth-pca_top``) built the cluster
+from synthesis to its views and GDS in 34 min. The clone then moved to 2166ebf, whose cluster inputs
+are the same bytes, and ``make signoff`` ran from 03:35 UTC: it found the cluster's stages up to date
+and synthesized the top again, since its settings had changed. The machine ran this flow about twice
+as fast as the one of R4 (the top's detailed route 55 min against 1 h 47 min).
+
+The cluster
+~~~~~~~~~~~
+
+``signoff run signoff/pca_cluster.toml -j 3 --release``: **SIGNOFF PASS** with the release bars, 29
+checks, 1,633 s. Its figures equal R4's: setup +1.1 ps at SS and hold +5.0 ps at FF, 53.72 mW. Its
+views (165 s), scan shift (41 s), SLVT share (3 s) and clock report (55 s) exit 0.
+
+The top
+~~~~~~~
+
+The flow (``make gds-pca_top``, 14 threads) took 7,362 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R5
+     - R4
+   * - place: slew repair
+     - 1,519 violations, 4,819 buffers in 1,611 nets
+     - 1,565, 5,058 in 1,655
+   * - place: setup at SS
+     - -11.3 ps (``m_axi_arready`` to ``m_axi_arprot[0]_reg``)
+     - +1.0 ps
+   * - clock tree: setup at SS
+     - -38.7 ps after 6,064 hold buffers (-15.5 ps before them)
+     - -3.7 ps
+   * - global route
+     - +17.8 ps, 0 overflow, 96,187 cells, 649 and 64 slew violations, 1,005 hold buffers
+     - +16.3 ps, 0 overflow, 95,937 cells, 669 and 54, 915
+   * - detailed route
+     - 0 violations, 55 min, peak 33.8 GB
+     - 0 violations, 1 h 47 min, 34.9 GB
+   * - Vt swap on the extracted wires
+     - -6.9 ps to +8.0 ps with 70 SLVT cells, hold +2.6 ps
+     - +1.0 ps to +7.7 ps with 40, hold +2.0 ps
+
+No signal wire lies in the margin now. A scan of R5's final DEF for horizontal wires over 20 um in the
+die's margin beside the clusters finds none (the same scan flags a planted net of that kind), and the
+global routes held no guide in the edge row of gcells over the clusters but ``rst_n``'s at its pin.
+
+``signoff run signoff/pca_top.toml -j 12 --record``, from 05:38 UTC: the four slew pins of R4 are
+gone, but two new misses appeared on the routed wires, and ``size`` is open as before.
+
+- ``electrical`` fails on four pins at SS in every mode, all on one net: ``g_boundary[3].clamp_enable/A``
+  388.3 ps, ``g_boundary[2].clamp_enable/A`` 378.1 ps, ``load_slew4028/A`` 378.1 ps and the driver's
+  output ``_075325_/Y`` 378.0 ps. The driver is an ``INVx1`` of ``test_mode``, which synthesis shares
+  between the clamp enables of the two northern clusters (``isolate && !test_mode``). It stands at
+  (272.1, 211.7) um in the spine, and its loads are the enable gates at x = 241.1 and 366.3 um and one
+  repair buffer beside it: 26.9 fF of wire, 30 fF in all.
+- ``slack`` fails on hold at FF by 0.28 ps, on one endpoint in each mode: ``scan_in[28]`` to
+  ``rd0_r_data[25]_reg/SI``. The swap stage, on the flow's own extraction, read +2.6 ps over both
+  corners.
+
+Both are misses that a repair on the routed wires can reach, which is what the ECO stage is for.
+The top's chain therefore takes the ECO stage again (1b3a682): route, ECO, Vt swap, final.
