@@ -49,12 +49,13 @@ INPUTS_eco = flow/eco.tcl build/$(1)/route.odb $(call FINISH,$(1))
 # route, eco, swap, final. The ECO stage (make eco-LEVEL) repairs the routed
 # database on its extracted wires under the functional and scan shift
 # constraints with new cells, and routes every signal net again (a full
-# detailed route). R5, routed without it, missed on two nets that only the
-# routed wires show (an INVx1 on 30 fF of clamp enable, and a scan input's
-# hold at FF). The Vt swap stage (make swap-LEVEL) then gives the cells of the
-# paths that miss setup on the routed wires their SLVT twins, with no new
-# route. SWAP_SOURCE_LEVEL (route or eco) and FINAL_SOURCE_LEVEL (route, eco
-# or swap) on make's command line pick another chain.
+# detailed route). R5, routed without it, missed at sign-off on an INVx1
+# driving 30 fF of clamp enable, on one scan input's hold at FF and on the
+# late clock of 20 port registers. The Vt swap stage (make swap-LEVEL) then
+# gives the cells of the paths that miss setup on the routed wires their SLVT
+# twins, with no new route. SWAP_SOURCE_LEVEL (route or eco) and
+# FINAL_SOURCE_LEVEL (route, eco or swap) on make's command line pick another
+# chain.
 SWAP_SOURCE_pca_top ?= eco
 SWAP_SOURCE = $(or $(SWAP_SOURCE_$(1)),route)
 INPUTS_swap = flow/swap.tcl build/$(1)/$(call SWAP_SOURCE,$(1)).odb $(call FINISH,$(1))

@@ -520,4 +520,14 @@ does not fix, and has not had a review of its own yet.
      - The test pins move to the west edge of the south-west flank, in the 40 um just below the
        spine. From there to any cell in the channel the way along the spine is the shorter one, and
        the spine has rows for the repeaters.
-     - R5 (``runs/twelfth_pass.rst``)
+     - R5 (``runs/twelfth_pass.rst``): no wire in the margin, and none of R4's four pins over the limit
+   * - X24
+     - The tree stage hangs late port registers earlier on placement estimates only. R5's routed tree
+       left 20 port registers of the R channel's slice up to 48.1 ps after the registers' mean at SS,
+       against 44.4 ps, and R5 had no stage that judged the routed wires but the Vt swap, so an
+       ``INVx1`` of ``test_mode`` on 30 fF of clamp enable (388.3 ps of slew) and one scan input's hold
+       at FF (-0.28 ps) went to sign-off as well.
+     - medium
+     - The top's chain takes the ECO stage, which repairs slew, setup and hold on the extracted routed
+       wires, and which now hangs every port register over 38 ps after the mean one buffer earlier.
+     - R6 (``runs/twelfth_pass.rst``)

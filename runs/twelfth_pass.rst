@@ -97,5 +97,31 @@ gone, but two new misses appeared on the routed wires, and ``size`` is open as b
   ``rd0_r_data[25]_reg/SI``. The swap stage, on the flow's own extraction, read +2.6 ps over both
   corners.
 
-Both are misses that a repair on the routed wires can reach, which is what the ECO stage is for.
-The top's chain therefore takes the ECO stage again (1b3a682): route, ECO, Vt swap, final.
+- ``clocks`` fails on the port registers' spread at SS in ``func`` and ``clusters_off``: 20 of 1,317
+  port registers of ``clk`` arrive more than 44.4 ps after the mean, worst
+  ``u_axi.u_read.u_r_slice.entries[5]_reg/CLK`` at 503.5 ps against a mean of 455.4 ps (48.1 ps). All
+  20 are in the R channel's slice in the north-west flank. The tree stage had hung port registers
+  later than 30 ps one buffer earlier on placement estimates, and the routed tree added the rest.
+- Passed: lock, placement, structure, bench, design, equiv, crossings, coverage, ``gatesim`` (24 of
+  24), grid, parasitics, corners, mutants, power, LVS, macros, rtl, IR, exceptions, constrained and
+  sdc. The run was stopped at 2,652 s, with DRC and routing still going, to free memory and cores for
+  the ECO run that followed, so it has no verdict line.
+- The top's views (763 s), scan shift (406 s), SLVT share (6 s), clock report (142 s) and four-state
+  (23 s) exited 0. The power-off simulation on the final netlists and flat timing were stopped with
+  the run.
+
+The three misses are all on the routed wires, so the fix is a repair on the routed database, which is
+what the ECO stage is for:
+
+- The top's chain takes the ECO stage again (1b3a682): route, ECO, Vt swap, final.
+- The ECO stage hangs every port register that the routed tree leaves more than 38 ps after the mean
+  one buffer earlier, as the tree stage does on estimates (acf84ab). The limit sits 6 ps under
+  sign-off's, since the flow's extraction read R5's worst register 3.9 ps later than sign-off did
+  (52.0 ps against 48.1 ps), and above the tree stage's 30 ps, since an earlier clock takes its
+  difference from the register's input budget. On R5's routed database the step found 22 registers
+  over the limit (20 in the R slice, two in the distance array) and gave them four leaves of their own.
+
+A first ECO run was killed by the kernel's out-of-memory handler at the start of its detailed route,
+while R5's sign-off, the cluster's sign-off and a probe session on R5's database held the rest of the
+memory. It had buffered 7 nets for slew, resized 7 cells and repaired 95 hold endpoints (worst
+-0.32 ps before, on ``rd0_r_data[25]_reg/SI``).
