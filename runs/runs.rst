@@ -931,6 +931,18 @@ Own checks (each is described, with its bad case, in the document named):
        electrical fails on 4 slew pins (worst ``wire1648/A`` 532.1 ps), no cluster pin over the
        limit. Scan shift, SLVT, clock report, four-state, power-off and flat timing exit 0; their
        figures and the total time were lost with the build folder (``runs/eleventh_pass.rst``)
+   * - R5
+     - ``make signoff SIGNOFF_FLAGS_pca_cluster=--release SIGNOFF_FLAGS_pca_top=--record
+       HANDOFF_RUN_pca_cluster=R5 HANDOFF_RUN_pca_top=R5`` in a clean clone (the cluster built at
+       eddc76a, whose cluster inputs are the same bytes)
+     - 2166ebf (test pins on the west edge)
+     - cluster: ``SIGNOFF PASS`` with the release bars (29 checks, 1,633 s), own checks pass. Top: flow
+       7,362 s; place -11.3 ps, tree -38.7 ps, global route +17.8 ps with 0 overflow and 96,187 cells,
+       detailed route 0 violations in 55 min, Vt swap +8.0 ps (70 SLVT cells); no wire in the die's
+       margin. Sign-off stopped at 2,652 s (DRC and routing unfinished): electrical fails on one net
+       (``test_mode``'s ``INVx1`` on 30 fF of clamp enable, 388.3 ps), slack on hold at FF (-0.28 ps,
+       ``scan_in[28]``), clocks on 20 late port registers (48.1 ps against 44.4 ps), size open; 21
+       other checks pass (``runs/twelfth_pass.rst``)
 
 Records:
 
@@ -966,6 +978,8 @@ Records:
 - ``eleventh_pass.rst``: the slew at the clusters' pins and on the top's long repeater spans (S14), the
   views' slew limit and the top's wire length, and the release run of both levels from a clean
   checkout (R4).
+- ``twelfth_pass.rst``: the test pins on the west edge, the release runs R5 and R6, and the ECO stage's
+  port register step.
 - ``ninth_pass.rst``: T26 through the ECO stage (T28), the Vt swap and final stages (V2, T29), T29's
   full sign-off (T29S) and own checks (K11, H8, F7, P14, S13), with T29's routed picture
   (``pca_top_t29_route.png``) and worst paths (``pca_top_t29_paths.txt``).
