@@ -943,6 +943,18 @@ Own checks (each is described, with its bad case, in the document named):
        (``test_mode``'s ``INVx1`` on 30 fF of clamp enable, 388.3 ps), slack on hold at FF (-0.28 ps,
        ``scan_in[28]``), clocks on 20 late port registers (48.1 ps against 44.4 ps), size open; 21
        other checks pass (``runs/twelfth_pass.rst``)
+   * - R6
+     - ``make signoff SIGNOFF_FLAGS_pca_cluster=--release SIGNOFF_FLAGS_pca_top=--record
+       HANDOFF_RUN_pca_cluster=R6 HANDOFF_RUN_pca_top=R6`` in a clean clone whose build folder started
+       as a copy of R5's (stages rebuilt where their inputs changed)
+     - acf84ab (ECO stage in the top's chain, with its port register step)
+     - cluster: ``SIGNOFF PASS`` with the release bars (29 checks, 1,943 s). Top: ECO on R5's routed
+       database (22 port registers one buffer earlier, 7 slew buffers, 88 hold buffers), detailed route
+       0 violations in 1 h 01 min, Vt swap +13.3 ps (36 SLVT cells), flow 4,692 s. Sign-off (DRC still
+       running when recorded): slack passes (setup +13.3 ps SS, hold +9.2 ps FF, shift +15.7 ps), clocks
+       24 of 24, LVS, IR, gatesim 24 of 24 pass; electrical open on the clamp enables' ``test_mode``
+       inverter (388.1 ps), size open; views, scan shift, SLVT, clock report, four-state exit 0
+       (``runs/twelfth_pass.rst``)
 
 Records:
 

@@ -125,3 +125,78 @@ A first ECO run was killed by the kernel's out-of-memory handler at the start of
 while R5's sign-off, the cluster's sign-off and a probe session on R5's database held the rest of the
 memory. It had buffered 7 nets for slew, resized 7 cells and repaired 95 hold endpoints (worst
 -0.32 ps before, on ``rd0_r_data[25]_reg/SI``).
+
+Release run (R6)
+----------------
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_FLAGS_pca_cluster=--release SIGNOFF_FLAGS_pca_top=--record \
+     HANDOFF_RUN_pca_cluster=R6 HANDOFF_RUN_pca_top=R6
+
+This ran at acf84ab in a clean clone whose build folder started as a copy of R5's. Every stage keeps
+the hash of its inputs, so make rebuilt only what the new commits changed: the top's chain from the ECO
+stage on, the GDS of both levels, and every hand-off view, sign-off run and own check. The commits
+after acf84ab change documents and comments only.
+
+- The cluster: **SIGNOFF PASS** with the release bars, 29 checks, 1,943 s at 3 jobs, figures as R5's.
+  Views, scan shift, SLVT share and clock report exit 0.
+- The ECO stage on R5's routed database: the port register step found 22 registers over 38 ps after
+  the mean of 485.9 ps (worst 52.0 ps) and gave them four leaves of their own. Setup at SS then read
+  -15.2 ps on the R slice, whose capture clock came earlier, and the repair took it to +5.9 ps with 10
+  Vt swaps and one upsize. The slew repair found 5 violations and buffered 7 nets, and hold repair put
+  in 88 buffers (worst -27.2 ps before, on ``u_axi.u_read.u_r_slice.read_index_reg/SI``, launched by
+  the moved registers). 112 cells were new, resized or moved; the detailed route of every signal net
+  ended at 0 violations in 1 h 01 min (peak 37.6 GB).
+- The Vt swap stage on the extracted wires: +0.7 ps to +13.3 ps at SS with 36 SLVT cells, hold +9.2 ps
+  over both corners. The top's flow took 4,692 s.
+
+``signoff run signoff/pca_top.toml -j 12 --record``, from 07:45 UTC. Its results when this record was
+written, with DRC still running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R6
+     - R5
+   * - slack
+     - passes 63 of 63: setup +13.3 ps at SS and hold +9.2 ps at FF in ``func`` and ``clusters_off``,
+       setup +15.7 ps in ``scan_shift``
+     - hold -0.28 ps at FF on ``scan_in[28]``
+   * - clocks
+     - passes 24 of 24
+     - 20 port registers up to 48.1 ps after the mean
+   * - electrical
+     - open under its pending row: the same net, 388.1 ps
+     - 388.3 ps
+   * - size
+     - open under its pending row
+     - open
+
+LVS, IR, power, gatesim (24 of 24), mutants, coverage, equiv, crossings, corners, grid, parasitics,
+macros, rtl, exceptions, constrained and sdc pass as well. The top's views (717 s), scan shift (304 s),
+SLVT share (7 s), clock report (119 s) and four-state (28 s) exit 0.
+
+The ECO stage did not reach the clamp enable net. Its slew repairs run under the functional and scan
+shift constraints, which hold ``test_mode`` at 0 and 1, so the timer gives that net no transition and
+no slew, while sign-off judges it in every mode. The ECO stage's hold repair already runs with
+``scan_en`` and ``test_mode`` free; its slew repair needs the same. That change was not run, since
+another ECO and sign-off would not have finished in this pass, and a committed stage that no run has
+built would not rebuild R6's database.
+
+The routed top of R6 (``pca_top_r6_route.png``, from its final database by ``flow/cells.tcl`` and
+``scripts/layout_picture.py``):
+
+.. image:: pca_top_r6_route.png
+   :width: 480
+
+Left open
+---------
+
+- The ECO stage's slew repair with ``scan_en`` and ``test_mode`` free (the last electrical miss).
+- The ECO stage's clock leaf procedures repeat those of the tree stage (``flow/cts.tcl``). One shared
+  file would change the tree stage's inputs and rebuild both levels from the clock tree on, so they
+  stay apart until the next full rebuild.
+- R6's DRC, power-off simulation on its netlists and flat timing had not reported when this record was
+  written.
