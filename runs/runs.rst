@@ -950,11 +950,11 @@ Own checks (each is described, with its bad case, in the document named):
      - acf84ab (ECO stage in the top's chain, with its port register step)
      - cluster: ``SIGNOFF PASS`` with the release bars (29 checks, 1,943 s). Top: ECO on R5's routed
        database (22 port registers one buffer earlier, 7 slew buffers, 88 hold buffers), detailed route
-       0 violations in 1 h 01 min, Vt swap +13.3 ps (36 SLVT cells), flow 4,692 s. Sign-off (DRC still
-       running when recorded): slack passes (setup +13.3 ps SS, hold +9.2 ps FF, shift +15.7 ps), clocks
-       24 of 24, LVS, IR, gatesim 24 of 24 pass; electrical open on the clamp enables' ``test_mode``
-       inverter (388.1 ps), size open; views, scan shift, SLVT, clock report, four-state exit 0
-       (``runs/twelfth_pass.rst``)
+       0 violations in 1 h 01 min, Vt swap +13.3 ps (36 SLVT cells), flow 4,692 s. Sign-off 2,608 s,
+       ``SIGNOFF OPEN``: 27 checks pass (setup +13.3 ps SS, hold +9.2 ps FF, shift +15.7 ps, clocks 24
+       of 24, DRC 0, LVS, IR 1.86%, gatesim 24 of 24); electrical open on the clamp enables'
+       ``test_mode`` inverter (388.1 ps), size open; views, scan shift, SLVT, clock report, four-state,
+       power-off and flat timing (+1.1 ps, +5.0 ps) pass. 2 h 11 min (``runs/twelfth_pass.rst``)
 
 Records:
 

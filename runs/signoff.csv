@@ -29,16 +29,16 @@ pca_top,bench_power_encode_cycles_before,7606
 pca_top,bench_sample_overhead_cycles,7.2
 pca_top,bench_sparse_bound_macs_per_cycle,32
 pca_top,bench_sparse_macs_per_cycle,26.293
-pca_top,cell_area_um2,14487.4
+pca_top,cell_area_um2,14499.8
 pca_top,core_area_um2,151773
 pca_top,die_area_um2,155231
 pca_top,excepted_endpoints,2986
 pca_top,exceptions,13
-pca_top,hold_slack_ns,0.001954
+pca_top,hold_slack_ns,0.009164
 pca_top,max_delays_ns,0.888
 pca_top,period_ns,0.888
-pca_top,power_mw,319.976
-pca_top,setup_slack_ns,0.007711
+pca_top,power_mw,319.963
+pca_top,setup_slack_ns,0.013309
 pca_top,synth_cells,77639
 pca_top,timed_endpoints,110152
-pca_top,wire_length_um,1.018e+06
+pca_top,wire_length_um,1.01081e+06

@@ -151,8 +151,12 @@ after acf84ab change documents and comments only.
 - The Vt swap stage on the extracted wires: +0.7 ps to +13.3 ps at SS with 36 SLVT cells, hold +9.2 ps
   over both corners. The top's flow took 4,692 s.
 
-``signoff run signoff/pca_top.toml -j 12 --record``, from 07:45 UTC. Its results when this record was
-written, with DRC still running:
+``signoff run signoff/pca_top.toml -j 12 --record``, from 07:45 UTC, 2,608 s: **SIGNOFF OPEN**, 27
+checks pass, ``size`` and ``electrical`` open under their pending rows:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pca_top (not signed off): 27 passed; open: size, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +169,7 @@ written, with DRC still running:
        setup +15.7 ps in ``scan_shift``
      - hold -0.28 ps at FF on ``scan_in[28]``
    * - clocks
-     - passes 24 of 24
+     - passes 24 of 24, port registers at most 42.7 ps from the mean (limit 44.4 ps)
      - 20 port registers up to 48.1 ps after the mean
    * - electrical
      - open under its pending row: the same net, 388.1 ps
@@ -174,9 +178,15 @@ written, with DRC still running:
      - open under its pending row
      - open
 
-LVS, IR, power, gatesim (24 of 24), mutants, coverage, equiv, crossings, corners, grid, parasitics,
-macros, rtl, exceptions, constrained and sdc pass as well. The top's views (717 s), scan shift (304 s),
-SLVT share (7 s), clock report (119 s) and four-state (28 s) exit 0.
+DRC (0 violations on 324 of the die's 1,617 windows), LVS, routing, IR (1.86%), power (319.96 mW),
+gatesim (24 of 24), mutants (27 of 30, control 17 of 20), coverage, equiv, crossings, corners, grid,
+parasitics, macros, rtl, exceptions, constrained, sdc, levels and goals pass as well. The top's views
+(717 s), scan shift (304 s), SLVT share (7 s), clock report (119 s), four-state (28 s) and the
+power-off simulation on the final netlists of both levels (1,053 s) exit 0. ``runs/signoff.csv``
+takes R6's figures, as the ``--record`` run wrote them. The port skew passes with 1.7 ps to spare.
+Flat timing on both final netlists (562 s) passes in every mode: setup +1.1 ps at SS inside the
+clusters in ``func``, hold +5.0 ps at FF. The whole run took 2 h 11 min. Report excerpts are in
+``pca_top_r6_signoff.txt``.
 
 The ECO stage did not reach the clamp enable net. Its slew repairs run under the functional and scan
 shift constraints, which hold ``test_mode`` at 0 and 1, so the timer gives that net no transition and
@@ -198,5 +208,3 @@ Left open
 - The ECO stage's clock leaf procedures repeat those of the tree stage (``flow/cts.tcl``). One shared
   file would change the tree stage's inputs and rebuild both levels from the clock tree on, so they
   stay apart until the next full rebuild.
-- R6's DRC, power-off simulation on its netlists and flat timing had not reported when this record was
-  written.
