@@ -89,11 +89,11 @@
       "+test=coalesce",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=short_reset",
-      "+test=apb_reset",
-      "+test=reset_phases",
+      "+test=short_reset,link_resync",
+      "+test=apb_reset,link_presetn",
+      "+test=reset_phases,link_slow_core",
       "+test=power",
-      "+test=power_reset",
+      "+test=power_reset,power_late_good",
       "+test=clusters_off"
     ]
   },

@@ -59,7 +59,9 @@ module apb_manager (
 
     // Setup phase
     @(posedge pclk);
+    start_ns = $realtime;
     if (!presetn) begin
+      end_ns = $realtime;
       return;
     end
     select <= 1'b1;
@@ -67,7 +69,6 @@ module apb_manager (
     pwrite <= request_write;
     paddr <= request_address;
     pwdata <= request_data;
-    start_ns = $realtime;
 
     // Access phase
     @(posedge pclk);

@@ -85,7 +85,8 @@ module pca_tb;
 
   // CLOCKS AND RESETS
   real period_ns = 0.888;
-  realtime pclk_half_ns = 2.0;
+  real clk_stretch_ns = 0.0;          // added once to the next half period of clk
+  realtime pclk_period_ns = 4.0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
@@ -97,17 +98,25 @@ module pca_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 2.0);
+      real half_ns;
+      half_ns = period_ns / 2.0 + clk_stretch_ns;
+      clk_stretch_ns = 0.0;
+      #(half_ns);
       clk = ~clk;
     end
   end
 
   // APB runs on its own unrelated phase
+  // The high phase is rounded down to whole picoseconds, so a period such as 4.071 ns is kept exactly.
   initial begin
     #(1.37);
     forever begin
-      #(pclk_half_ns);
-      pclk = ~pclk;
+      realtime high_ns;
+      high_ns = $floor(pclk_period_ns * 500.0 + 0.001) / 1000.0;
+      #(pclk_period_ns - high_ns);
+      pclk = 1'b1;
+      #(high_ns);
+      pclk = 1'b0;
     end
   end
   /* verilator lint_on ZERODLY */
@@ -262,6 +271,14 @@ module pca_tb;
     .clk   (pclk),
     .rst_n (presetn),
     .rst   (apb_rst)
+  );
+
+  logic core_rst_pclk;
+
+  reset_model u_core_reset_pclk (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .rst   (core_rst_pclk)
   );
 
   stream_checker u_stream (
@@ -1727,14 +1744,14 @@ module pca_tb;
         if (!error && start > rise && after[11:0] != value[11:0]) begin
           complain($sformatf("write at %0.3f ns after the reset completed but AXI_ATTR reads %03h", start, after[11:0]));
         end
-        if (!error && fall > start && fall + 3.0 * 2.0 * pclk_half_ns <= finish) begin
+        if (!error && fall > start && fall + 3.0 * pclk_period_ns <= finish) begin
           complain($sformatf("write at %0.3f..%0.3f ns across a reset at %0.3f ns completed without PSLVERR",
                              start, finish, fall));
         end
 
         // The request rises two pclk edges after setup at the earliest and the core takes it on the
         // third clk edge after that, so a pulse this early always reaches the core first.
-        if (!error && fall > start - 2.0 * pclk_half_ns && fall + 2.0 * period_ns <= start + 4.0 * pclk_half_ns) begin
+        if (!error && fall > start - pclk_period_ns && fall + 2.0 * period_ns <= start + 2.0 * pclk_period_ns) begin
           complain($sformatf("write at %0.3f..%0.3f ns after a reset at %0.3f ns completed without PSLVERR", start,
                              finish, fall));
         end
@@ -1876,6 +1893,418 @@ module pca_tb;
       power_up();
       run_encode(0, 0, state, 150000);
     end
+  endtask
+
+  // LINK TESTS
+  // Last time the APB side met a reset, with a pin low or its pclk copy applied at an edge
+  realtime link_reset_ns = -1.0;
+  realtime clk_rise_ns = 0.0;
+  realtime pclk_rise_ns = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pclk_rise_ns = $realtime;
+    if (apb_rst || core_rst_pclk || !rst_n || !presetn) begin
+      link_reset_ns = $realtime;
+    end
+  end
+
+  always @(negedge rst_n or negedge presetn) begin
+    link_reset_ns = $realtime;
+  end
+
+  string link_context = "";
+  int link_rounds = 0;
+  int link_met = 0;                    // accesses that met a reset of the APB side
+  int link_refused = 0;                // of those, ended with PSLVERR or abandoned
+  int link_hangs = 0;
+  int link_pulses = 0;                 // rounds with an rst_n pulse
+  bit link_pulsed = 1'b0;
+  int link_core_resets = 0;            // core resets they gave
+  bit link_stuck = 1'b0;
+
+  always @(posedge core_rst) begin
+    link_core_resets++;
+  end
+
+  task automatic link_clocks(input real clk_ns, input realtime pclk_ns);
+    period_ns = clk_ns;
+    pclk_period_ns = pclk_ns;
+    repeat (2) @(posedge pclk);
+    repeat (2) @(posedge clk);
+  endtask
+
+  function automatic bit near_edge(input realtime at);
+    realtime clk_phase;
+    realtime pclk_phase;
+    clk_phase = at - clk_rise_ns;
+    clk_phase -= period_ns * $floor(clk_phase / period_ns);
+    pclk_phase = at - pclk_rise_ns;
+    pclk_phase -= pclk_period_ns * $floor(pclk_phase / pclk_period_ns);
+    return clk_phase < 0.02 || clk_phase > period_ns - 0.02 || pclk_phase < 0.02 || pclk_phase > pclk_period_ns - 0.02;
+  endfunction
+
+  // Each pin edge is moved later in 10 ps steps until it lies 20 ps from every rising edge of both
+  // clocks, so the reference resets see the pulse as the design does.
+  task automatic link_pulse(input bit core, input realtime width);
+    realtime delay;
+    delay = 0.0;
+    while (near_edge($realtime + delay) || near_edge($realtime + delay + width)) begin
+      delay += 0.01;
+    end
+    #(delay);
+    if (core) begin
+      rst_n = 1'b0;
+      link_pulses += int'(!link_pulsed);
+      link_pulsed = 1'b1;
+    end else begin
+      presetn = 1'b0;
+    end
+    #(width);
+    if (core) begin
+      rst_n = 1'b1;
+      expected_attr = ATTR_RESET[11:0];
+    end else begin
+      presetn = 1'b1;
+    end
+  endtask
+
+  // A read must return one of two values. An access that met a reset of the APB side may end with
+  // PSLVERR or be abandoned, and every other access must complete normally.
+  task automatic link_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                             input logic [31:0] expected, input logic [31:0] alternate, output bit met_reset);
+    logic [31:0] value;
+    logic error;
+    logic completed;
+    int hangs;
+    string what;
+    met_reset = 1'b0;
+    if (link_stuck) begin
+      return;
+    end
+    hangs = u_apb.errors;
+    u_apb.access(write, address, data, value, error, completed);
+    met_reset = link_reset_ns >= u_apb.start_ns;
+    what = $sformatf("read of %03h at %0.3f..%0.3f ns", address, u_apb.start_ns, u_apb.end_ns);
+    if (write) begin
+      what = $sformatf("write of %08h to %03h at %0.3f..%0.3f ns", data, address, u_apb.start_ns, u_apb.end_ns);
+    end
+    if (met_reset) begin
+      link_met++;
+    end
+    if (u_apb.errors != hangs) begin
+      link_hangs++;
+      link_stuck = 1'b1;
+      complain($sformatf("%s never answered, APB side last in reset at %0.3f ns%s", what, link_reset_ns, link_context));
+    end else if ((!completed || error) && met_reset) begin
+      link_refused++;
+    end else if (!completed) begin
+      complain($sformatf("%s abandoned, APB side last in reset at %0.3f ns%s", what, link_reset_ns, link_context));
+    end else if (error) begin
+      complain($sformatf("%s got PSLVERR, APB side last in reset at %0.3f ns%s", what, link_reset_ns, link_context));
+    end else if (!write && value != expected && value != alternate) begin
+      complain($sformatf("%s returned %08h, expected %08h%s, APB side last in reset at %0.3f ns%s", what, value,
+                         expected, alternate == expected ? "" : $sformatf(" or %08h", alternate), link_reset_ns,
+                         link_context));
+    end
+  endtask
+
+  // Accesses from the first cycle after a reset, each of which must return its own register
+  task automatic link_after_reset(input logic [11:0] first, inout logic [31:0] radius);
+    logic [11:0] second;
+    bit met;
+    bit write_met;
+    second = first == ID ? AXI_ATTR : ID;
+    link_access(1'b0, first, 32'h0, first == ID ? ID_VALUE : ATTR_RESET, first == ID ? ID_VALUE : ATTR_RESET, met);
+    link_access(1'b0, second, 32'h0, second == ID ? ID_VALUE : ATTR_RESET, second == ID ? ID_VALUE : ATTR_RESET, met);
+
+    // A write that met the reset may be lost, so the pair repeats until one is clear of it
+    for (int attempt = 0; attempt < 8 && !link_stuck; attempt++) begin
+      radius = {radius[31:16] + 16'h1, radius[15:0] ^ 16'hA5C3};
+      link_access(1'b1, GROUP_RADIUS, radius, 32'h0, 32'h0, write_met);
+      link_access(1'b0, GROUP_RADIUS, 32'h0, radius, write_met ? 32'h0 : radius, met);
+      if (!write_met && !met) begin
+        break;
+      end
+      if (attempt == 7) begin
+        complain("GROUP_RADIUS write and read met a reset eight times running");
+      end
+    end
+    link_access(1'b0, AXI_ATTR, 32'h0, ATTR_RESET, ATTR_RESET, met);
+  endtask
+
+  // A hung link is cleared by a long reset of both pins, and the sweep goes on
+  task automatic link_recover(inout logic [31:0] radius);
+    link_rounds++;
+    link_pulsed = 1'b0;
+    if (link_stuck) begin
+      $display("%0.3f ns: link hung, both resets applied to clear it", $realtime);
+      start_run();
+      link_stuck = 1'b0;
+      radius = 32'h0;
+    end
+  endtask
+
+  // Stretches one high phase of clk, so that its rising edges fall on the given time from the second
+  // rising edge on. The stretch is set just after a falling edge, when the low phase is already timed.
+  task automatic align_clk(input realtime target_ns);
+    realtime rise_ns;
+    @(negedge clk);
+    rise_ns = $realtime + period_ns / 2.0;
+    #(0.1);
+    clk_stretch_ns = target_ns - rise_ns - period_ns;
+    clk_stretch_ns -= period_ns * $floor(clk_stretch_ns / period_ns);
+  endtask
+
+  // A GROUP_RADIUS read whose setup edge is P0, crossed by pulses that start at set offsets from P0
+  // (a width of 0 leaves that pin alone), then the accesses after the reset. The read is posted two
+  // pclk edges ahead of P0, so offsets down to two pclk periods before P0 can be reached. With a
+  // phase of 0 or more, clk is first moved to rise that long after P0.
+  task automatic link_round(input realtime core_offset, input realtime core_width, input realtime apb_offset,
+                            input realtime apb_width, input realtime clk_phase, input logic [11:0] first,
+                            inout logic [31:0] radius);
+    bit met;
+    realtime setup_ns;
+    link_access(1'b0, ID, 32'h0, ID_VALUE, ID_VALUE, met);
+    @(posedge pclk);
+    setup_ns = $realtime + 3.0 * pclk_period_ns;
+    link_context = $sformatf(" (round with P0 at %0.3f ns", setup_ns);
+    if (core_width > 0.0) begin
+      link_context = {link_context, $sformatf(", rst_n low for %0.3f ns from %0.3f ns after P0", core_width, core_offset)};
+    end
+    if (apb_width > 0.0) begin
+      link_context = {link_context, $sformatf(", presetn low for %0.3f ns from %0.3f ns after P0", apb_width, apb_offset)};
+    end
+    if (clk_phase >= 0.0) begin
+      link_context = {link_context, $sformatf(", clk rising at P0+%0.3f ns", clk_phase)};
+    end
+    link_context = {link_context, ")"};
+    fork
+      begin
+        repeat (2) @(posedge pclk);
+        link_access(1'b0, GROUP_RADIUS, 32'h0, radius, core_width > 0.0 ? 32'h0 : radius, met);
+      end
+      if (clk_phase >= 0.0) begin
+        align_clk(setup_ns + clk_phase);
+      end
+      if (core_width > 0.0) begin
+        #(3.0 * pclk_period_ns + core_offset);
+        link_pulse(1'b1, core_width);
+      end
+      if (apb_width > 0.0) begin
+        #(3.0 * pclk_period_ns + apb_offset);
+        link_pulse(1'b0, apb_width);
+      end
+    join
+    link_after_reset(first, radius);
+    link_recover(radius);
+  endtask
+
+  // Every rst_n pulse must have reset the core, and the crossing tests must have met a reset
+  task automatic link_summary(input string name, input bit crossing);
+    $display("%s: %0d rounds, %0d with rst_n pulses, %0d accesses met a reset of the APB side, %0d of them refused or abandoned, %0d hung",
+             name, link_rounds, link_pulses, link_met, link_refused, link_hangs);
+    if (link_rounds == 0 || link_core_resets < link_pulses || (crossing && link_met == 0)) begin
+      complain($sformatf("%s: %0d rounds, %0d core resets for %0d rounds with rst_n pulses, %0d accesses met a reset", name,
+                         link_rounds, link_core_resets, link_pulses, link_met));
+    end
+    link_rounds = 0;
+    link_met = 0;
+    link_refused = 0;
+    link_hangs = 0;
+    link_pulses = 0;
+    link_core_resets = 0;
+  endtask
+
+  // clk at 2.814 ns and pclk at 4.071 ns, rst_n pulses swept across the setup edge of a read.
+  // The link falls out of step only for some phases of clk against P0 (a window near 300 ps wide on the
+  // RTL that this test was written against), so clk is moved before each round. A golden-ratio step
+  // spreads the phases of consecutive rounds evenly over the clk period.
+  task automatic test_link_resync();
+    realtime widths [0:3] = '{0.187, 0.7, 1.5, 2.5};
+    real nominal_ns;
+    real phase;
+    logic [31:0] radius;
+    nominal_ns = period_ns;
+    start_run();
+    link_clocks(2.814, 4.071);
+    radius = 32'h0;
+    phase = 0.0;
+    for (int width = 0; width < 4; width++) begin
+      for (int step = -41; step <= 41; step++) begin
+        link_round(0.05 * step, widths[width], 0.0, 0.0, phase * period_ns, AXI_ATTR, radius);
+        phase += 0.381966;
+        phase -= $floor(phase);
+      end
+    end
+    link_summary("link_resync", 1'b1);
+    link_clocks(nominal_ns, 4.0);
+  endtask
+
+  // clk from 10 to 16 ns, a 100 ps rst_n pulse swept over a clk period with the link idle. The
+  // periods are whole multiples of pclk's or nearly so, so clk is moved before each round to give its
+  // edges a spread of phases against pclk.
+  task automatic test_link_slow_core();
+    real periods [0:3] = '{10.0, 12.0, 14.0, 16.0};
+    real nominal_ns;
+    real phase;
+    logic [31:0] radius;
+    nominal_ns = period_ns;
+    start_run();
+    u_apb.wait_limit = 150;
+    radius = 32'h0;
+    phase = 0.0;
+    foreach (periods[index]) begin
+      link_clocks(periods[index], 4.0);
+      link_context = $sformatf(" (settling at a clk period of %0.1f ns)", period_ns);
+      link_after_reset(ID, radius);
+      link_recover(radius);
+      for (realtime position = 0.25; position < periods[index]; position += 0.5) begin
+        @(posedge pclk);
+        align_clk($realtime + 12.0 * pclk_period_ns + phase * pclk_period_ns);
+        phase += 0.381966;
+        phase -= $floor(phase);
+        repeat (3) @(posedge clk);
+        #(position);
+        link_context = $sformatf(" (rst_n low for 0.1 ns from %0.3f ns after a clk edge at %0.3f ns, clk period %0.1f ns)",
+                                 position, clk_rise_ns, period_ns);
+        link_pulse(1'b1, 0.1);
+        #(28.0);
+        link_after_reset(ID, radius);
+        link_recover(radius);
+      end
+    end
+
+    // A second pulse while the null request that follows the first is still unanswered
+    for (realtime gap = 14.0; gap <= 60.0; gap += 0.5) begin
+      @(posedge clk);
+      #(0.25);
+      link_context = $sformatf(" (rst_n low for 0.1 ns twice, %0.1f ns apart, clk period %0.1f ns)", gap, period_ns);
+      link_pulse(1'b1, 0.1);
+      #(gap);
+      link_pulse(1'b1, 0.1);
+      #(28.0);
+      link_after_reset(ID, radius);
+      link_recover(radius);
+    end
+    link_summary("link_slow_core", 1'b0);
+    u_apb.wait_limit = 2000;
+    link_clocks(nominal_ns, 4.0);
+  endtask
+
+  // presetn alone across a read, then with a short rst_n pulse before, inside or after it
+  task automatic test_link_presetn();
+    realtime offsets [0:5] = '{-1.5, 0.05, 2.2, 4.1, 6.3, 9.7};
+    realtime lags [0:2] = '{-3.0, 0.4, 2.5};
+    real core_periods [0:1] = '{2.814, 12.0};
+    realtime pclk_periods [0:1] = '{4.071, 4.0};
+    real nominal_ns;
+    logic [31:0] radius;
+    nominal_ns = period_ns;
+    start_run();
+    u_apb.wait_limit = 150;
+    radius = 32'h0;
+    for (int setting = 0; setting < 2; setting++) begin
+      link_clocks(core_periods[setting], pclk_periods[setting]);
+      foreach (offsets[index]) begin
+        link_round(0.0, 0.0, offsets[index], 0.3, -1.0, AXI_ATTR, radius);
+        link_round(0.0, 0.0, offsets[index], 9.0, -1.0, AXI_ATTR, radius);
+        foreach (lags[lag]) begin
+          link_round(offsets[index] + lags[lag], 0.2, offsets[index], 5.0, -1.0, AXI_ATTR, radius);
+        end
+      end
+    end
+    link_summary("link_presetn", 1'b1);
+    u_apb.wait_limit = 2000;
+    link_clocks(nominal_ns, 4.0);
+  endtask
+
+  // POWER AFTER A LATE RISE
+  // From its fall after a core reset, vdds_req must stay low until vdds_good has fallen.
+  bit late_watch = 1'b0;
+  realtime late_rise_ns;
+
+  always @(posedge vdds_req) begin
+    if (late_watch) begin
+      complain($sformatf("vdds_req rose with vdds_good still high from its late rise at %0.3f ns", late_rise_ns));
+    end
+  end
+
+  // UP with the rail still low, then a core reset from just after edge E0. vdds_req falls at E3, and
+  // the regulator raises vdds_good at E3 plus the offset and drops it hold_cycles after E3.
+  task automatic power_late_round(input realtime width, input realtime offset, input int hold_cycles);
+    logic [31:0] value;
+    realtime drop_edge_ns;
+    int waited;
+    read_reg(POWER_STATUS, value);
+    if (value[2:0] != 3'(OFF)) begin
+      power_down();
+    end
+    u_regulator.held_good = 1'b0;
+    u_regulator.held = 1'b1;
+    write_reg(POWER_CTRL, 32'd1);
+    waited = 0;
+    while (!vdds_req && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!vdds_req) begin
+      complain("vdds_req still low 100 cycles after POWER_CTRL was written 1");
+    end
+
+    @(posedge clk);
+    drop_edge_ns = $realtime + 3.0 * period_ns;
+    fork
+      begin
+        #(0.05);
+        rst_n = 1'b0;
+        #(width);
+        rst_n = 1'b1;
+        expected_attr = ATTR_RESET[11:0];
+        write_retry(POWER_CTRL, 32'd1);
+      end
+      begin
+        #(3.0 * period_ns + offset);
+        u_regulator.held_good = 1'b1;
+        late_rise_ns = $realtime;
+      end
+      begin
+        #(3.0 * period_ns - 0.05);
+        if (!vdds_req) begin
+          complain("vdds_req fell before the third clk edge after rst_n fell");
+        end
+        #(0.1);
+        if (vdds_req) begin
+          complain($sformatf("vdds_req still high after the third clk edge (%0.3f ns) after rst_n fell", drop_edge_ns));
+        end
+        late_watch = 1'b1;
+        #(real'(hold_cycles) * period_ns + 0.25);
+        late_watch = 1'b0;
+        u_regulator.held_good = 1'b0;
+      end
+    join
+    u_regulator.held = 1'b0;
+    wait_power_state(ON, 20000);
+  endtask
+
+  task automatic test_power_late_good();
+    realtime widths [0:1] = '{0.2, 2.0};
+    int rounds;
+    set_memory(100, 100, 4, 4, 2, 2);
+    u_regulator.rise_cycles = 20;
+    u_regulator.fall_cycles = 10;
+    start_run();
+    rounds = 0;
+    foreach (widths[index]) begin
+      for (int step = -18; step <= 36; step++) begin
+        power_late_round(widths[index], 0.1 * step, 24 + (rounds * 13) % 97);
+        rounds++;
+      end
+    end
+    $display("power_late_good: %0d rounds, vdds_good rising 1.8 ns before to 3.6 ns after the fall of vdds_req", rounds);
   endtask
 
   task automatic test_clusters_off();
@@ -2099,6 +2528,29 @@ module pca_tb;
   // MAIN
   realtime watchdog_ns = 300000.0;
 
+  task automatic run_test(input string name);
+    $display("%0.3f ns: test %s", $realtime, name);
+    case (name)
+      "workload": test_workload();
+      "frame": test_frame();
+      "limits": test_limits();
+      "coalesce": test_coalesce();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "reset_phases": test_reset_phases();
+      "power": test_power();
+      "power_reset": test_power_reset();
+      "short_reset": test_short_reset();
+      "clusters_off": test_clusters_off();
+      "link_resync": test_link_resync();
+      "link_slow_core": test_link_slow_core();
+      "link_presetn": test_link_presetn();
+      "power_late_good": test_power_late_good();
+      default: complain({"unknown test ", name});
+    endcase
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -2114,21 +2566,18 @@ module pca_tb;
         $finish;
       end
     join_none
-    case (test)
-      "workload": test_workload();
-      "frame": test_frame();
-      "limits": test_limits();
-      "coalesce": test_coalesce();
-      "backpressure": test_backpressure();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "reset_phases": test_reset_phases();
-      "power": test_power();
-      "power_reset": test_power_reset();
-      "short_reset": test_short_reset();
-      "clusters_off": test_clusters_off();
-      default: complain({"unknown test ", test});
-    endcase
+
+    // A run may name several tests, separated by commas, which run in turn from their own resets
+    begin
+      int first;
+      first = 0;
+      for (int index = 0; index <= test.len(); index++) begin
+        if (index == test.len() || test[index] == ",") begin
+          run_test(test.substr(first, index - 1));
+          first = index + 1;
+        end
+      end
+    end
     finish_run();
   end
 
