@@ -16,4 +16,5 @@ set stream_in_budget 355
 set stream_out_budget 440
 set apb_budget 2000
 set side_budget 400
+set resets_timed 1
 source constraints/pca_top_interfaces.sdc

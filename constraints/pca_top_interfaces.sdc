@@ -14,13 +14,17 @@ set_max_delay 888 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # ASYNCHRONOUS INPUTS
-# The resets and the regulator's power-good change at any time and meet a
-# synchronizer first. The zero input delay only names a clock for check_setup,
-# while the bound is the set_max_delay.
-set core_asynchronous [get_ports {rst_n vdds_good}]
-set apb_asynchronous [get_ports presetn]
+# The regulator's power-good, and the resets where the mode times them, change
+# at any time and meet a synchronizer first. The zero input delay only names a
+# clock for check_setup, while the bound is the set_max_delay.
+set core_asynchronous [get_ports vdds_good]
+set apb_asynchronous {}
+if {$resets_timed} {
+  set core_asynchronous [get_ports {rst_n vdds_good}]
+  set apb_asynchronous [get_ports presetn]
+  set_input_delay 0 -clock pclk $apb_asynchronous
+}
 set_input_delay 0 -clock clk $core_asynchronous
-set_input_delay 0 -clock pclk $apb_asynchronous
 set_max_delay 888 -ignore_clock_latency -from [concat $core_asynchronous $apb_asynchronous]
 set_false_path -hold -from [concat $core_asynchronous $apb_asynchronous]
 

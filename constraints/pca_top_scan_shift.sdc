@@ -10,10 +10,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets inactive during shift. The synchronizers pass
+# the pins straight through in this mode, so the resets are not timed here.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 # INTERFACES
 set axi_budget 2000
 set stream_in_budget 2000
 set stream_out_budget 2000
 set apb_budget 2000
 set side_budget 2000
+set resets_timed 0
 source constraints/pca_top_interfaces.sdc

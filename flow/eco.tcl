@@ -216,11 +216,8 @@ restore_kept
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 restore_kept
 
-# Scan shift bypasses the reset synchronizers, so rst_n reaches registers'
-# data pins through logic that the functional constraints leave short (T23S:
-# -12.3 ps at SS on its 888 ps bound), and the cluster scan outputs switch
-# only there. Both are repaired under the shift mode's constraints, and the
-# functional ones are read again.
+# The cluster scan outputs switch only in scan shift, so they are repaired
+# under the shift mode's constraints, and the functional ones are read again.
 read_mode_constraints $shift_sdc
 repair_design {*}$repair_design_options -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 restore_kept

@@ -16,11 +16,13 @@ module pca_apb_bridge (
 
   // LINK TO THE CORE
   output logic        link_req,
+  output logic [1:0]  link_tag,
   output logic        link_null,
   output logic        link_write,
   output logic [11:0] link_addr,
   output logic [31:0] link_wdata,
   input  logic        link_ack,
+  input  logic [1:0]  link_ack_tag,
   input  logic        link_stale,
   input  logic [31:0] link_rdata,
   input  logic        link_error
@@ -30,14 +32,21 @@ module pca_apb_bridge (
   localparam logic [1:0] LINK_IDLE = 2'd1;
   localparam logic [1:0] LINK_WAIT = 2'd2;
 
+  // Tag 0 marks the first null request after a core reset; the others cycle 1, 2, 3.
+  localparam logic [1:0] TAG_RESYNC = 2'd0;
+
   logic [1:0] link_state;
   logic       ack_sync;
+  logic       matched;
   logic       answered;
+  logic       repeat_request;                // raise the refused request again, unchanged
   logic       resync;                        // the next request must be a null request
+  logic       fresh;                         // no request raised since the core reset
   logic       access_phase;
   logic       forwarded;                     // the APB access owns the request in flight
   logic       launch;
   logic       raise;
+  logic [1:0] next_tag;
 
   sync_2ff u_ack_sync (
     .clk (clk),
@@ -45,10 +54,15 @@ module pca_apb_bridge (
     .q   (ack_sync)
   );
 
-  assign answered = link_state == LINK_WAIT && ack_sync;
+  // ANSWER MATCHING
+  // The core echoes the tag of the request it answers. An acknowledge with another tag answers a
+  // request that a core reset cut short, so it is refused and the request is raised again.
+  assign matched = link_ack_tag == link_tag;
+  assign answered = link_state == LINK_WAIT && ack_sync && matched;
   assign access_phase = psel && penable && !pready;
-  assign launch = access_phase && !rst && !forwarded && !resync && link_state == LINK_IDLE;
-  assign raise = link_state == LINK_IDLE && (resync || launch);
+  assign launch = access_phase && !rst && !forwarded && !resync && !repeat_request && link_state == LINK_IDLE;
+  assign raise = link_state == LINK_IDLE && (repeat_request || resync || launch);
+  assign next_tag = fresh ? TAG_RESYNC : link_tag == 2'd3 ? 2'd1 : link_tag + 2'd1;
 
   // LINK
   // Only the core reset clears the link, so presetn alone never cuts a request in flight.
@@ -56,6 +70,7 @@ module pca_apb_bridge (
     if (core_rst) begin
       link_state <= LINK_SETTLE;
       link_req <= 1'b0;
+      repeat_request <= 1'b0;
     end else begin
       case (link_state)
         LINK_SETTLE: begin
@@ -66,12 +81,14 @@ module pca_apb_bridge (
         LINK_IDLE: begin
           if (raise) begin
             link_req <= 1'b1;
+            repeat_request <= 1'b0;
             link_state <= LINK_WAIT;
           end
         end
         LINK_WAIT: begin
           if (ack_sync) begin
             link_req <= 1'b0;
+            repeat_request <= !matched;
             link_state <= LINK_SETTLE;
           end
         end
@@ -85,20 +102,27 @@ module pca_apb_bridge (
 
   // RESYNC AFTER A CORE RESET
   // After its reset the core performs nothing until it has answered a null request, which this
-  // side sends once it has seen the reset end. A request raised before this side saw the reset
-  // is therefore answered as stale and has no effect.
+  // side sends once it has seen the reset end. A request raised before that is answered as stale
+  // and has no effect, and any stale answer asks for another null request.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       resync <= 1'b1;
-    end else if (answered) begin
-      resync <= !link_null && link_stale;
+      fresh <= 1'b1;
+    end else begin
+      if (answered) begin
+        resync <= link_stale;
+      end
+      if (raise) begin
+        fresh <= 1'b0;
+      end
     end
   end
 
   // REQUEST PAYLOAD
-  // The payload changes only as a request is raised and stays stable until the next one.
+  // The payload changes only as a new request is raised and stays stable until the next one.
   always_ff @(posedge clk) begin
-    if (raise) begin
+    if (raise && !repeat_request) begin
+      link_tag <= next_tag;
       link_null <= resync;
       link_write <= pwrite;
       link_addr <= paddr;

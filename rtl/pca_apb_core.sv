@@ -5,11 +5,13 @@ module pca_apb_core (
 
   // LINK FROM THE PCLK SIDE
   input  logic        link_req,
+  input  logic [1:0]  link_tag,
   input  logic        link_null,
   input  logic        link_write,
   input  logic [11:0] link_addr,
   input  logic [31:0] link_wdata,
   output logic        link_ack,
+  output logic [1:0]  link_ack_tag,
   output logic        link_stale,
 
   // REGISTER ACCESS
@@ -19,13 +21,12 @@ module pca_apb_core (
   output logic [31:0] access_wdata
 );
 
-  logic req_sync;
-  logic rst_previous;
-  logic wait_low;                            // request not seen low since the reset began
-  logic stale;                               // no null request answered since reset
-  logic pending;                             // register access issued, answer next cycle
-  logic take;
-  logic answer_now;
+  logic       req_sync;
+  logic       stale;                         // no null request answered since reset
+  logic       pending;                       // register access issued, answer next cycle
+  logic [1:0] taken_tag;
+  logic       take;
+  logic       answer_now;
 
   sync_2ff u_req_sync (
     .clk (clk),
@@ -33,20 +34,10 @@ module pca_apb_core (
     .q   (req_sync)
   );
 
-  assign take = req_sync && !link_ack && !pending && !wait_low;
+  // A request still high after this side's reset is taken again and answered as stale, since
+  // its first answer, if any, was lost with the reset.
+  assign take = req_sync && !link_ack && !pending && !rst;
   assign answer_now = take && (link_null || stale);
-
-  // SEEN LOW SINCE RESET
-  // A low request seen while still in reset counts, so a null request raised before this side
-  // leaves a long reset is still taken.
-  always_ff @(posedge clk) begin
-    rst_previous <= rst;
-    if (rst && !rst_previous) begin
-      wait_low <= 1'b1;
-    end else if (!req_sync) begin
-      wait_low <= 1'b0;
-    end
-  end
 
   // HANDSHAKE
   // Until a null request has passed, a request is answered as stale without effect, because
@@ -72,13 +63,20 @@ module pca_apb_core (
   end
 
   // ANSWER AND ACCESS CAPTURE
-  // No reset here, so a core reset never changes what the pclk side may be sampling.
+  // No reset here, so a core reset never changes what the pclk side may be sampling. The echoed
+  // tag changes with the acknowledge's rise, when the answer is complete.
   always_ff @(posedge clk) begin
     if (take) begin
+      taken_tag <= link_tag;
       link_stale <= stale && !link_null;
       access_write <= link_write;
       access_addr <= link_addr;
       access_wdata <= link_wdata;
+    end
+    if (answer_now) begin
+      link_ack_tag <= link_tag;
+    end else if (pending && !rst) begin
+      link_ack_tag <= taken_tag;
     end
   end
 

@@ -28,9 +28,13 @@ module pca_power_seq (
 
   localparam int RESET_CYCLES = 16;
 
+  // The regulator may still raise vdds_good for an earlier request up to 16 cycles after
+  // vdds_req falls. DOWN judges only samples that the synchronizer took after that.
+  localparam int DOWN_CYCLES = 18;
+
   logic [2:0] state;
   logic [2:0] next_state;
-  logic [3:0] reset_count;
+  logic [4:0] state_count;                   // cycles in RESET or DOWN
   logic       request_held;
   logic       drained;
 
@@ -59,7 +63,7 @@ module pca_power_seq (
         end
       end
       STATE_RESET: begin
-        if (reset_count == 4'(RESET_CYCLES - 1)) begin
+        if (state_count == 5'(RESET_CYCLES - 1)) begin
           next_state = STATE_ON;
         end
       end
@@ -74,7 +78,7 @@ module pca_power_seq (
         end
       end
       STATE_DOWN: begin
-        if (!vdds_good_sync) begin
+        if (state_count == 5'(DOWN_CYCLES - 1) && !vdds_good_sync) begin
           next_state = STATE_OFF;
         end
       end
@@ -88,7 +92,7 @@ module pca_power_seq (
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_DOWN;
-      reset_count <= '0;
+      state_count <= '0;
       request_held <= 1'b0;
       cluster_clock_enable <= 1'b0;
       cluster_rst_n <= 1'b0;
@@ -103,10 +107,10 @@ module pca_power_seq (
       chan_rst <= {4{next_state != STATE_ON}};
       encode_abort <= next_state == STATE_DRAIN;
       power_done <= next_state != state && (next_state == STATE_ON || next_state == STATE_OFF);
-      if (state == STATE_RESET) begin
-        reset_count <= reset_count + 4'd1;
-      end else begin
-        reset_count <= '0;
+      if (next_state != state) begin
+        state_count <= '0;
+      end else if (state_count != 5'(DOWN_CYCLES - 1)) begin
+        state_count <= state_count + 5'd1;
       end
     end
   end

@@ -100,11 +100,13 @@ module pca_top (
 
   // APB BRIDGE
   logic        link_req;
+  logic [1:0]  link_tag;
   logic        link_null;
   logic        link_write;
   logic [11:0] link_addr;
   logic [31:0] link_wdata;
   logic        link_ack;
+  logic [1:0]  link_ack_tag;
   logic        link_stale;
   logic        access_valid;
   logic        access_write;
@@ -114,37 +116,41 @@ module pca_top (
   logic        access_error;
 
   pca_apb_bridge u_apb_bridge (
-    .clk        (pclk),
-    .rst        (apb_rst),
-    .core_rst   (core_rst_pclk),
-    .psel       (apb_psel),
-    .penable    (apb_penable),
-    .pwrite     (apb_pwrite),
-    .paddr      (apb_paddr),
-    .pwdata     (apb_pwdata),
-    .prdata     (apb_prdata),
-    .pready     (apb_pready),
-    .pslverr    (apb_pslverr),
-    .link_req   (link_req),
-    .link_null  (link_null),
-    .link_write (link_write),
-    .link_addr  (link_addr),
-    .link_wdata (link_wdata),
-    .link_ack   (link_ack),
-    .link_stale (link_stale),
-    .link_rdata (access_rdata),
-    .link_error (access_error)
+    .clk          (pclk),
+    .rst          (apb_rst),
+    .core_rst     (core_rst_pclk),
+    .psel         (apb_psel),
+    .penable      (apb_penable),
+    .pwrite       (apb_pwrite),
+    .paddr        (apb_paddr),
+    .pwdata       (apb_pwdata),
+    .prdata       (apb_prdata),
+    .pready       (apb_pready),
+    .pslverr      (apb_pslverr),
+    .link_req     (link_req),
+    .link_tag     (link_tag),
+    .link_null    (link_null),
+    .link_write   (link_write),
+    .link_addr    (link_addr),
+    .link_wdata   (link_wdata),
+    .link_ack     (link_ack),
+    .link_ack_tag (link_ack_tag),
+    .link_stale   (link_stale),
+    .link_rdata   (access_rdata),
+    .link_error   (access_error)
   );
 
   pca_apb_core u_apb_core (
     .clk          (clk),
     .rst          (rst),
     .link_req     (link_req),
+    .link_tag     (link_tag),
     .link_null    (link_null),
     .link_write   (link_write),
     .link_addr    (link_addr),
     .link_wdata   (link_wdata),
     .link_ack     (link_ack),
+    .link_ack_tag (link_ack_tag),
     .link_stale   (link_stale),
     .access_valid (access_valid),
     .access_write (access_write),

@@ -93,19 +93,19 @@ reason = "the APB reset is asserted at any time and released through a synchroni
 
 [[crossing]]
 scheme = "qualified"
-from = ["link_null_reg", "link_write_reg", "link_addr[*]_reg", "link_wdata[*]_reg"]
+from = ["link_tag[*]_reg", "link_null_reg", "link_write_reg", "link_addr[*]_reg", "link_wdata[*]_reg"]
 reason = "the request's payload is held from before the request rises until it is acknowledged, and the core takes it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["link_stale_reg", "access_error_reg", "access_rdata[*]_reg"]
+from = ["link_ack_tag[*]_reg", "link_stale_reg", "access_error_reg", "access_rdata[*]_reg"]
 reason = "the answer is held from before the acknowledge rises until the next request, and the bridge takes it only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"
-from = ["u_cluster*.fetch_req_tag"]
-to = ["fetch_req_tag[*]_reg"]
-reason = "bits 4 to 6 of each cluster's fetch tag are constant zero inside the cluster, so its view gives them no clock"
+from = ["u_cluster*.fetch_req_tag[4]", "u_cluster*.fetch_req_tag[5]", "u_cluster*.fetch_req_tag[6]"]
+to = ["fetch_req_tag[4]_reg", "fetch_req_tag[5]_reg", "fetch_req_tag[6]_reg", "fetch_req_tag[11]_reg", "fetch_req_tag[12]_reg", "fetch_req_tag[13]_reg", "fetch_req_tag[18]_reg", "fetch_req_tag[19]_reg", "fetch_req_tag[20]_reg", "fetch_req_tag[25]_reg", "fetch_req_tag[26]_reg", "fetch_req_tag[27]_reg"]
+reason = "bits 4 to 6 of each cluster's fetch tag are constant zero inside the cluster, so its view gives them no clock. The top holds the four tags as one flat vector of seven bits a cluster, so these are bits 7c+4 to 7c+6"
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
