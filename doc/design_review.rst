@@ -57,15 +57,17 @@ First round
      - Power-down mid-frame strands write-back beats in the top, and the next frame completes the stale
        burst.
      - high
-     - Power-down aborts the encode job, drops unstarted bursts, lets outstanding reads complete and
-       discards them.
+     - Power-down aborts the encode job. The block stops taking vectors and requesting reads, writes
+       every vector already taken in whole bursts, and issues the reads already requested and drops
+       their data.
      - ``test=power``; power-off simulation on the final netlists (not yet run)
    * - R7
      - An APB write across a short core reset reports PSLVERR yet takes effect.
      - medium
      - Core reset reaches the ``pclk`` side through a reset synchronizer. After its own reset the core
-       takes only a request that rises after it has seen the request low.
-     - ``test=reset_phases``
+       answers every request as stale until a null request has passed, and the bridge takes only an
+       answer with its own request's tag (X26).
+     - ``test=reset_phases``, ``test=apb_link_reset``
    * - R8
      - Scan shift toggles the sequencer: ``vdds_req`` drops and X reaches ``scan_out``.
      - medium
@@ -133,8 +135,9 @@ Second round
      - A core reset breaks the regulator handshake, and the sequencer has no reset state.
      - medium
      - The sequencer resets to DOWN (``vdds_req`` low, clamped, clocks off, cluster reset) and accepts a
-       power-up only after ``vdds_good`` was seen low through a synchronizer without reset.
-     - ``test=power_reset`` (a core reset in each power state, slow regulator)
+       power-up only after ``vdds_good`` was seen low through a synchronizer without reset, on a sample
+       taken 16 or more cycles after ``vdds_req`` fell (X25).
+     - ``test=power_reset`` (a core reset in each power state, slow regulator), ``test=power_good_race``
    * - S5
      - A second request of the same cluster for the same index merges into its own entry and gets no
        answer.
@@ -531,3 +534,43 @@ does not fix, and has not had a review of its own yet.
      - The top's chain takes the ECO stage, which repairs slew, setup and hold on the extracted routed
        wires, and which now hangs every port register over 38 ps after the mean one buffer earlier.
      - R6 (``runs/twelfth_pass.rst``)
+
+Findings of the handshake sweeps
+--------------------------------
+
+These came from directed bench runs that sweep the reset pulse, the clock ratio and the regulator's
+timing around the two handshakes that cross a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - X25
+     - After a core reset of two edges, DOWN left for OFF on the ``vdds_good`` sample taken at the very
+       edge that dropped ``vdds_req``, before the regulator could answer the drop. A power-up written at
+       once raised ``vdds_req`` while ``vdds_good`` was still high from the earlier request, and the
+       clusters later lost their rail while running.
+     - high
+     - DOWN judges ``vdds_good`` only on samples that the synchronizer took 16 or more cycles after
+       ``vdds_req`` fell, after a core reset as after DRAIN. The integration note bounds the
+       regulator's late rise to 15 cycles after the fall.
+     - ``test=power_good_race`` (the rise of ``vdds_good`` swept in 100 ps steps around that edge, with
+       ``rst_n`` pulses of 200 ps and 2 ns); ``test=power_reset``
+   * - X26
+     - After a short core reset the APB link could pair an acknowledge with the wrong request, so every
+       later access completed with the answer of the access before it (``clk`` 2.814 ns, ``pclk``
+       4.071 ns). It could also hang (``clk`` 12 ns, ``pclk`` 4 ns, ``rst_n`` low for 100 ps), because
+       the core waited for a low request that never came.
+     - high
+     - Each request carries a 2-bit tag that the core returns with its acknowledge. The bridge refuses
+       an acknowledge with another tag: it drops the request, waits for the acknowledge to fall and
+       raises the same request again. The first null request after a core reset has a tag of its own.
+       After its reset the core answers a request that is still high as stale, without waiting to see
+       it low.
+     - ``test=apb_link_reset`` and ``test=apb_slow_core`` (directed sweeps); ``test=reset_phases``,
+       ``test=apb_reset``

@@ -64,7 +64,9 @@ same counts in ``pclk`` edges hold for ``presetn``.
      - Resets every core register, the point and encode engines, the power sequencer and the stream
        pipe. The AXI interconnect and the memory behind it must be reset with it, because no
        transaction survives it. The sequencer starts in DOWN, so ``vdds_req`` falls and the clamps
-       close on the same edge. APB accesses complete with ``apb_pslverr`` high and no effect.
+       close on the same edge. An APB access that is in its access phase while the APB side holds
+       its copy of this reset ends with ``apb_pslverr`` high. The other cases are given in the
+       interface note (Where requests meet).
    * - ``presetn``
      - Resets the APB side of the register bridge. An access in progress is abandoned and may or may
        not have taken effect. Core jobs, AXI traffic and the stream continue.
@@ -78,6 +80,12 @@ Software moves the cluster rail through POWER_CTRL and reads the sequencer in PO
 APB. The regulator sees only the handshake: it ramps ``VDDS`` up while ``vdds_req`` is high and raises
 ``vdds_good`` once the rail is good, and it ramps ``VDDS`` down after ``vdds_req`` falls and then drops
 ``vdds_good``. ``vdds_good`` may change at any time.
+
+After ``vdds_req`` falls, the regulator may still raise ``vdds_good`` for the earlier request, but no
+later than 15 ``clk`` cycles after the fall. That is 13.3 ns at the rated 1.125 GHz clock, and a slower
+``clk`` only lengthens the allowed time. To cover it, the sequencer in DOWN judges ``vdds_good`` only on
+samples that it took 16 or more cycles after ``vdds_req`` fell, so it waits 16 cycles plus the
+synchronizer's two. This holds after a core reset as after DRAIN.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +148,8 @@ Power-down goes ON, DRAIN, DOWN, OFF:
      - DRAIN: the clamps close, the cluster clocks stop and the cluster reset is asserted on one edge
    * - 3
      - wait for ``irq``, or read POWER_STATUS (0x084) until [2:0] is 0
-     - DOWN: ``vdds_req`` falls once no burst, read or dispatch is outstanding, then OFF follows once
-       ``vdds_good`` is seen low
+     - DOWN: ``vdds_req`` falls once the vectors already taken are written and the reads already
+       requested have returned. OFF follows once ``vdds_good`` is seen low after the wait above
    * - 4
      - write 0x008 (0x00C if the job was aborted) to IRQ_STATUS (0x008)
      - power_done and encode_aborted are cleared
@@ -286,10 +294,14 @@ mean, and the standalone SDC names it as the ``-reference_pin`` of every input a
      - ``pclk``
      - 400
      - 2000
-   * - ``rst_n``, ``vdds_good``, ``presetn``
-     - ``clk``, ``clk``, ``pclk``
+   * - ``vdds_good``
+     - ``clk``
      - 0, with a bound of 888 by ``set_max_delay``
      - as ``func``
+   * - ``rst_n``, ``presetn``
+     - ``clk``, ``pclk``
+     - 0, with a bound of 888 by ``set_max_delay``
+     - held inactive by case analysis, as the tester holds them during shift
 
 A 400 ps input budget thus leaves 888 - 400 - 27 = 461 ps inside the top, counted from the mean
 arrival and before derates. Sign-off picks the reference register in each corner's session. On T29's

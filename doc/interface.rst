@@ -20,7 +20,8 @@ Clocks and resets
      - Core clock, 1.125 GHz (888 ps). AXI, stream, power handshake and ``irq`` are timed to it.
    * - ``pclk``
      - APB clock, 250 MHz, asynchronous to ``clk``. The bridge needs no ratio between the two, so
-       either clock may also run slower than its rated frequency.
+       either clock may also run slower than its rated frequency. ``pclk`` may also stop between
+       accesses.
    * - ``rst_n``
      - Core reset, active low, asserted asynchronously. It is also the AXI port's ARESETn.
    * - ``presetn``
@@ -41,7 +42,7 @@ A reset of one domain leaves the other running:
   the fifth rising edge after ``rst_n`` rises, whatever the width of the pulse, so no request from before
   the reset is presented after it.
   ``stream_out_valid`` is low while the core is in reset, and beats offered at ``stream_in_*`` during
-  it are dropped. APB accesses during a core reset complete with ``apb_pslverr`` high and no effect.
+  it are dropped. APB accesses around a core reset end as given under Where requests meet.
 - ``presetn`` alone resets the APB side of the register bridge. An access in progress is abandoned and
   may or may not have taken effect in the core. Core jobs, AXI traffic and the stream continue.
 
@@ -113,12 +114,14 @@ Ports
      - south
 
 The AXI port issues INCR bursts of 16-byte beats (``*size`` = 4, ``*burst`` = 1), never crosses a 4 KB
-boundary, never locks, writes whole beats (``m_axi_wstrb`` all ones) and takes cache, protection and
-QoS attributes from the AXI_ATTR register. ARID identifies the reader (0 point loads, 1 neighbor lists,
-2 weights, 3 features); AWID is 0 for centroid and list writes and 1 for output vectors. Read data of
-different IDs may interleave. A write burst starts only when all of its beats are inside the block,
-and ``m_axi_wvalid`` then stays high for the whole burst unless the interconnect stalls. An error
-response (RRESP or BRESP not OKAY) sets IRQ_STATUS.axi_error. The data is used as returned.
+boundary, never locks, writes whole beats (``m_axi_wstrb`` all ones) and takes cache, protection and QoS
+attributes from the AXI_ATTR register. A burst takes AXI_ATTR as it is queued inside the block, so
+AXI_ATTR should be changed only while both engines are idle. ARID identifies the reader (0 point loads,
+1 neighbor lists, 2 weights, 3 features); AWID is 0 for centroid and list writes and 1 for output
+vectors. Read data of different IDs may interleave. A write burst starts only when all of its beats are
+inside the block, and ``m_axi_wvalid`` then stays high for the whole burst unless the interconnect
+stalls. An error response (RRESP or BRESP not OKAY) sets IRQ_STATUS.axi_error. The data is used as
+returned.
 
 Every AXI output that is not constant leaves a flop that drives only its pin. The R inputs go straight
 into a two-entry FIFO by the read channel's pins, which takes one beat a cycle and drives
@@ -133,8 +136,8 @@ Stream pipe
 
 A beat with ``stream_in_valid`` high at rising edge *t* leaves with ``stream_out_valid`` high after
 exactly three rising edges, with the same data. Beats are neither merged nor dropped, and there is no
-back-pressure. ``stream_out_data`` holds its last value while ``stream_out_valid`` is low. The pipe
-works in every mode and every power state.
+back-pressure. ``stream_out_data`` holds its last value while ``stream_out_valid`` is low, except at the
+first edge of a core reset, where it may change. The pipe works in every mode and every power state.
 
 Memory formats
 --------------
@@ -155,8 +158,9 @@ All structures are little-endian and start at 16-byte aligned addresses.
      - 16-bit point index. Whole beats are written, with unused ranks of the last beat as 0.
    * - Neighbor list of centroid *c*
      - LIST_BASE + 64c
-     - K slots of 16 bits: bit 15 is the fill flag, bits 10:0 the index. ceil(K/8) beats are written,
-       and slots from K to the end of the last beat are 0.
+     - K slots of 16 bits: bit 15 is the fill flag, bits 10:0 the index. Bits 14:11 are written as 0
+       and ignored when a list is read. ceil(K/8) beats are written, and slots from K to the end of the
+       last beat are 0.
    * - Feature vector of index *j*
      - FEATURE_BASE + 32j
      - C_in signed bytes. ceil(C_in/16) beats are read.
@@ -206,13 +210,17 @@ Software must finish all grouping of a frame before it starts the next frame's L
 load overwrites the coordinates.
 
 Completion. A job reports done (IRQ_STATUS and STATUS) only after the B response of its last write.
+The done bit is set at most 4 ``clk`` cycles after the rising edge at which that response is taken.
 Lists are therefore in memory before an encode that reads them can be started, and outputs are in memory
 when encode_done is seen.
 
 Registers
 ---------
 
-Registers are 32 bits wide at the given byte addresses. Bits not listed read 0 and ignore writes.
+Registers are 32 bits wide at the given byte addresses. Bits not listed read 0 and ignore writes. A
+register takes any value of its field. The ranges are checked when the command is written. POINT_CMD
+and ENCODE_CMD read 0. A write to a read-only register, a POINT_CMD other than 1 or 2, and an
+ENCODE_CMD with bit 0 low complete with ``apb_pslverr`` high and change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -228,15 +236,18 @@ Registers are 32 bits wide at the given byte addresses. Bits not listed read 0 a
    * - 0x004
      - STATUS
      - RO
-     - [0] point_busy, [1] encode_busy, [2] axi_error, [6:4] power state
+     - [0] point_busy, [1] encode_busy, [2] axi_error (a copy of IRQ_STATUS.axi_error), [6:4] power
+       state
    * - 0x008
      - IRQ_STATUS
      - RW1C
-     - [0] point_done, [1] encode_done, [2] encode_aborted, [3] power_done, [4] axi_error
+     - [0] point_done, [1] encode_done, [2] encode_aborted, [3] power_done, [4] axi_error. A
+       power-down sets exactly one of encode_done and encode_aborted for the job that it meets.
    * - 0x00C
      - IRQ_ENABLE
      - RW
-     - the bits of IRQ_STATUS. ``irq`` is high while any enabled status bit is set.
+     - the bits of IRQ_STATUS. ``irq`` is high while any enabled status bit is set, and it follows
+       IRQ_STATUS and IRQ_ENABLE one ``clk`` cycle later.
    * - 0x010
      - POINT_CMD
      - WO
@@ -338,7 +349,9 @@ Registers are 32 bits wide at the given byte addresses. Bits not listed read 0 a
      - RO
      - [2:0] state, [3] synchronized ``vdds_good``, [4] ``vdds_req``
 
-Every register resets to 0, except AXI_ATTR.
+Every register resets to 0, except AXI_ATTR. Each PERF register is cleared when its job starts
+(PERF_SAMPLE_CYCLES by LOAD_SAMPLE, the others by ENCODE_CMD), counts while the job runs, and holds its
+value after the job ends or is aborted.
 
 Where requests meet
 -------------------
@@ -349,12 +362,25 @@ OUTPUT_BASE) are writable only while encode_busy is low. A write at any other ti
 ``apb_pslverr`` high and changes nothing. The same holds for a command with an illegal setting (a value
 out of its range above, or a GROUP_SEARCH that is neither 0 nor from GROUP_CENTROIDS to M0), for
 ENCODE_CMD while the power state is not ON, and for any access to an unmapped address (which reads 0).
-Reads never wait on a job.
+Reads never wait on a job. An access takes at most 7 ``pclk`` cycles and 7 ``clk`` cycles from the start
+of its setup phase, which is 7 ``pclk`` cycles at the rated clocks.
 
-APB and resets. An access that is in progress while the core is in reset, or that overlaps the start of
-a core reset, completes with ``apb_pslverr`` high. Its effect, if the core took it before the reset, is
-removed by the reset itself, so the register reads its reset value. After a core reset the core does not
-act on a request that was already raised before the reset ended.
+APB and resets. The bridge tags each request, the core returns the tag with its answer, and the bridge
+takes only the answer that carries its own request's tag. Every answer is therefore paired with its own
+request and every request is answered, for any ratio of the clocks and any width of the reset pulse.
+
+The APB side holds its copy of the core reset at every rising ``pclk`` edge from the third after
+``rst_n`` falls to the fourth after it rises. An access that is in its access phase at one of those
+edges ends with ``apb_pslverr`` high, and any effect that the core took before its own reset is removed
+by that reset. An access that completes before the APB side's copy begins carries the core's answer.
+If the core answered it after its own reset, it is answered as stale, with ``apb_pslverr`` high and no
+effect. If the core answered it before, it completes normally and the reset then removes its effect. An
+access that enters its access phase after the APB side's copy completes normally. If the core is still
+in reset, the access waits until the core acts again.
+
+After a core reset the core answers every request as stale until the bridge has sent a null request,
+so the first access also waits for that round trip. Begun once both sides act again, it takes at most
+13 ``pclk`` cycles and 10 ``clk`` cycles, which is 13 ``pclk`` cycles at the rated clocks.
 
 Coalescing hits. Requests of the four clusters for feature vectors meet in a 16-entry table. Two
 requests for the same index merge into one AXI read when the second is looked up before beat 0 of the
@@ -366,10 +392,23 @@ is free.
 
 Power requests and traffic. POWER_CTRL.on is a target. The sequencer finishes the transition in
 progress, then follows the register. Power-down while the encode engine runs aborts the job: dispatch
-stops, the cluster outputs are clamped, their clocks stopped and their reset asserted. Output vectors
-already complete in the block but not yet started on AXI are dropped, a burst in progress completes, and
-outstanding reads complete and are discarded. IRQ_STATUS.encode_aborted is set, and the output area
-holds a mix of old and new vectors. The point engine, the stream and APB are not affected.
+stops, the cluster outputs are clamped, their clocks stopped and their reset asserted. After the edge
+that enters DRAIN the block takes no vector for write-back and requests no weight burst or table entry.
+STATUS.encode_busy falls at the next edge, which is also the last at which a list read can be requested.
+
+The write engine writes, in whole bursts, every vector that it had already taken. These are at most 13
+(at C_out = 16): up to 8 not yet issued, in the pick slice, the three address stages, the launch slice
+and the burst register, and up to 5 issued but not yet complete on AXI, in the AW slice, the W order
+queue, the W beat register and the W slice. Up to two of them may have sent their W beats before their
+addresses. The block also issues the reads already requested inside it, and drops their data:
+
+- up to three list reads and three weight bursts, four of them together, waiting in the AR slice or in
+  a reader's own AR register,
+- one feature read for each live table entry, at most 16.
+
+DRAIN does not wait for the B responses of these bursts, but the done bit of a later job does.
+IRQ_STATUS.encode_aborted is set, and the output area holds a mix of old and new vectors. The point
+engine, the stream and APB are not affected.
 
 Power sequence. The states of POWER_STATUS are:
 
@@ -389,7 +428,8 @@ Power sequence. The states of POWER_STATUS are:
      - high
      - clamped, clocks stopped, in reset
    * - 2
-     - RESET: clocks on, reset held for 16 cycles
+     - RESET: clocks on, reset held. ON is entered at the 16th rising ``clk`` edge after the one that
+       enters RESET.
      - high
      - clamped, in reset
    * - 3
@@ -397,11 +437,14 @@ Power sequence. The states of POWER_STATUS are:
      - high
      - running
    * - 4
-     - DRAIN: waiting until no burst is in progress and no read or dispatch is outstanding
+     - DRAIN: waiting until every vector already taken is written and every read already requested
+       has returned, without waiting for B responses
      - high
      - clamped, clocks stopped, in reset
    * - 5
-     - DOWN: waiting for ``vdds_good`` low
+     - DOWN: waiting for ``vdds_good`` low, judged only on samples that the synchronizer took 16 or
+       more cycles after ``vdds_req`` fell. OFF is entered at the 18th rising edge after ``vdds_req``
+       falls at the earliest.
      - low
      - clamped, clocks stopped, in reset
 
@@ -417,6 +460,9 @@ Throughput
 ----------
 
 A sampling iteration over N points takes at most N/2 + 14 cycles. The four clusters perform 96 MACs a
-cycle at C_in = 32 and C_out = 64 while they are fed. Every centroid writes K output vectors over the one
-128-bit W channel (C_out/16 beats each), so a layer is bound by write-back when its centroids have few
-real neighbors. The bound is derived in the specification.
+cycle at C_in = 32 and C_out = 64 while they are fed, and an encode job of that shape with at least 6
+real neighbors in 32 reaches at least 90% of it, counted over real neighbors from start to done. Every
+centroid writes K output vectors over the one 128-bit W channel (C_out/16 beats each), so a layer is
+bound by write-back when its centroids have few real neighbors. Such a layer reaches at least 90% of
+its bound, 16 x R x C_in / K MACs a cycle with R real neighbors per centroid, when it is long enough to
+cover the start of the job. The bound and that length are derived in the specification.

@@ -252,8 +252,15 @@ the four clusters need R x C_in x C_out / 96 cycles of compute. The clusters run
    R x C_in x C_out / 96  >=  K x C_out / 16,   that is   R >= 6 x K / C_in
 
 which is R >= 6 at K = 32 and C_in = 32. Below that the layer is bound by write-back at
-16 x R x C_in / K MACs a cycle, for example 32 MACs a cycle at R = 2. The throughput workload uses lists
-with more than 6 real neighbors in 32, and a sparse run measures the bound.
+16 x R x C_in / K MACs a cycle, for example 32 MACs a cycle at R = 2, because W carries one beat a
+cycle once the first outputs reach it.
+
+A job starts with the weight load (2 x C_in x C_out / 16 cycles) and its first batch (C_in x C_out / 4
+cycles) before W carries any output. With the memory and pipeline latency this is about 900 cycles at
+C_in = 32 and C_out = 64. A sparse job therefore reaches 90% of its bound, the fraction that the dense
+goal uses, once its output takes at least nine times as many beats as its start takes cycles. At
+K = 32 and C_out = 64 (128 beats a centroid) that is a job of about 64 centroids or more. The throughput
+workload uses lists with more than 6 real neighbors in 32, and a sparse run measures the bound.
 
 Clocks and resets
 -----------------
@@ -289,7 +296,7 @@ core reset ends. These seven flops stay out of the scan chains. The crossings ar
      - reset synchronizer
    * - bridge request (``pclk`` to ``clk``) and acknowledge (``clk`` to ``pclk``)
      - two-flop synchronizer, four-phase handshake
-   * - bridge address, write data and read data
+   * - bridge tag, address, write data, read data and echoed tag
      - held stable while the request or acknowledge is high
    * - ``vdds_good``
      - two-flop synchronizer without reset
