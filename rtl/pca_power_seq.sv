@@ -28,7 +28,7 @@ module pca_power_seq (
 
   localparam int RESET_CYCLES = 16;
 
-  // The regulator may still raise vdds_good for an earlier request up to 16 cycles after
+  // The regulator may still raise vdds_good for an earlier request up to 15 cycles after
   // vdds_req falls. DOWN judges only samples that the synchronizer took after that.
   localparam int DOWN_CYCLES = 18;
 
