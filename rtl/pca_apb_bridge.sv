@@ -3,6 +3,7 @@ module pca_apb_bridge (
   input  logic        clk,                   // pclk
   input  logic        rst,                   // presetn through its synchronizer
   input  logic        core_rst,              // rst_n through a synchronizer on pclk
+  input  logic        link_rst,              // core_rst held until the core has left its reset
 
   // APB3
   input  logic        psel,
@@ -67,7 +68,7 @@ module pca_apb_bridge (
   // LINK
   // Only the core reset clears the link, so presetn alone never cuts a request in flight.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (link_rst) begin
       link_state <= LINK_SETTLE;
       link_req <= 1'b0;
       repeat_request <= 1'b0;
@@ -102,10 +103,10 @@ module pca_apb_bridge (
 
   // RESYNC AFTER A CORE RESET
   // After its reset the core performs nothing until it has answered a null request, which this
-  // side sends once it has seen the reset end. A request raised before that is answered as stale
-  // and has no effect, and any stale answer asks for another null request.
+  // side sends once the core has left its reset. A request raised before that is answered as
+  // stale and has no effect, and any stale answer asks for another null request.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (link_rst) begin
       resync <= 1'b1;
       fresh <= 1'b1;
     end else begin
@@ -141,7 +142,8 @@ module pca_apb_bridge (
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
-      if (core_rst) begin
+      // A link reset cuts the request in flight, so its access ends with an error
+      if (core_rst || (link_rst && forwarded)) begin
         forwarded <= 1'b0;
         if (access_phase) begin
           pready <= 1'b1;

@@ -76,6 +76,7 @@ module pca_top (
   logic rst;
   logic apb_rst;
   logic core_rst_pclk;
+  logic link_rst;
 
   reset_sync u_core_reset (
     .clk       (clk),
@@ -96,6 +97,15 @@ module pca_top (
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst       (core_rst_pclk)
+  );
+
+  // The core's own reset also holds the APB link in reset, so the link leaves
+  // its reset only after the core has left its own, whatever the clock ratio.
+  reset_sync u_link_reset (
+    .clk       (pclk),
+    .rst_n_in  (rst_n && !rst),
+    .test_mode (test_mode),
+    .rst       (link_rst)
   );
 
   // APB BRIDGE
@@ -119,6 +129,7 @@ module pca_top (
     .clk          (pclk),
     .rst          (apb_rst),
     .core_rst     (core_rst_pclk),
+    .link_rst     (link_rst),
     .psel         (apb_psel),
     .penable      (apb_penable),
     .pwrite       (apb_pwrite),

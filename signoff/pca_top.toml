@@ -76,7 +76,7 @@ reason = "the APB link's request (pclk to clk) and acknowledge (clk to pclk) eac
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.catch1_reg", "u_core_reset.catch2_reg", "u_core_reset_pclk.catch1_reg", "u_core_reset_pclk.catch2_reg",
-      "u_axi.port_hold_catch_reg", "u_axi.port_hold_reg"]
+      "u_link_reset.catch1_reg", "u_link_reset.catch2_reg", "u_axi.port_hold_catch_reg", "u_axi.port_hold_reg"]
 reason = "the core reset is asserted at any time and released through a synchronizer on each clock, and the AXI engine has a pair of its own on clk that tells its port flops when a release has been seen"
 
 [[crossing]]
@@ -84,6 +84,12 @@ scheme = "other"
 from = ["rst_n"]
 to = ["m_axi_arvalid_reg", "m_axi_awvalid_reg", "m_axi_wvalid_reg", "m_axi_rready_reg", "m_axi_bready_reg"]
 reason = "AXI needs the handshake outputs low from the fall of ARESETn, so these port flops are cleared by rst_n itself. Their D is held low from that fall until u_axi.port_hold_reg has fallen and the core reset has ended, so the release never meets a high D. They drive only their ports and are no synchronizer stage."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.hold2_reg"]
+to = ["u_link_reset.catch1_reg", "u_link_reset.catch2_reg"]
+reason = "the core's own reset clears the APB link's reset synchronizer asynchronously, so the link stays in reset until the core has left its reset. The release is taken through that synchronizer's own flops on pclk, as for rst_n."
 
 [[crossing]]
 scheme = "reset"
