@@ -67,7 +67,7 @@ First round
      - Core reset reaches the ``pclk`` side through a reset synchronizer. After its own reset the core
        answers every request as stale until a null request has passed, and the bridge takes only an
        answer with its own request's tag (X26).
-     - ``test=reset_phases``, ``test=apb_link_reset``
+     - ``test=reset_phases``, ``test=short_reset,link_resync``
    * - R8
      - Scan shift toggles the sequencer: ``vdds_req`` drops and X reaches ``scan_out``.
      - medium
@@ -137,7 +137,8 @@ Second round
      - The sequencer resets to DOWN (``vdds_req`` low, clamped, clocks off, cluster reset) and accepts a
        power-up only after ``vdds_good`` was seen low through a synchronizer without reset, on a sample
        taken 16 or more cycles after ``vdds_req`` fell (X25).
-     - ``test=power_reset`` (a core reset in each power state, slow regulator), ``test=power_good_race``
+     - ``test=power_reset`` (a core reset in each power state, slow regulator),
+       ``test=power_reset,power_late_good``
    * - S5
      - A second request of the same cluster for the same index merges into its own entry and gets no
        answer.
@@ -559,8 +560,8 @@ timing around the two handshakes that cross a core reset.
      - DOWN judges ``vdds_good`` only on samples that the synchronizer took 16 or more cycles after
        ``vdds_req`` fell, after a core reset as after DRAIN. The integration note bounds the
        regulator's late rise to 15 cycles after the fall.
-     - ``test=power_good_race`` (the rise of ``vdds_good`` swept in 100 ps steps around that edge, with
-       ``rst_n`` pulses of 200 ps and 2 ns); ``test=power_reset``
+     - ``power_late_good`` in ``test=power_reset,power_late_good`` (the rise of ``vdds_good`` swept in
+       100 ps steps around that edge, with ``rst_n`` pulses of 200 ps and 2 ns)
    * - X26
      - After a short core reset the APB link could pair an acknowledge with the wrong request, so every
        later access completed with the answer of the access before it (``clk`` 2.814 ns, ``pclk``
@@ -571,6 +572,22 @@ timing around the two handshakes that cross a core reset.
        an acknowledge with another tag: it drops the request, waits for the acknowledge to fall and
        raises the same request again. The first null request after a core reset has a tag of its own.
        After its reset the core answers a request that is still high as stale, without waiting to see
-       it low.
-     - ``test=apb_link_reset`` and ``test=apb_slow_core`` (directed sweeps); ``test=reset_phases``,
-       ``test=apb_reset``
+       it low. The link side of the bridge takes its reset from a synchronizer that the core's own
+       reset also clears, so it raises its null request only after the core has left its reset. Two
+       ``rst_n`` pulses 48 to 60 ns apart at ``clk`` 16 ns had otherwise let the core take that null
+       request between its two resets, and the first access after them ended with an error.
+     - ``link_resync`` (case A swept over the pulse's position in 50 ps steps, widths 187 ps to
+       2.5 ns), ``link_slow_core`` (case B over the pulse's position, ``clk`` 10 to 16 ns, and the
+       double pulses) and ``link_presetn`` (``presetn`` alone and overlapping ``rst_n``), in the runs
+       ``test=short_reset,link_resync``, ``test=reset_phases,link_slow_core`` and
+       ``test=apb_reset,link_presetn``
+   * - X27
+     - A request that a core reset withdraws may still be taken by the core from its synchronizer in
+       the few ``clk`` edges after the withdrawal. If the bridge raises its null request in those edges,
+       the core may capture a payload that is changing. Every such take falls before the core's own
+       reset, whose effect the reset removes, or in its stale state, where it changes nothing but the
+       answer, and the bridge's tag and stale checks then ask for another null request. A metastable
+       capture is not simulated.
+     - low
+     - none, by reasoning only
+     - not tested

@@ -378,9 +378,11 @@ effect. If the core answered it before, it completes normally and the reset then
 access that enters its access phase after the APB side's copy completes normally. If the core is still
 in reset, the access waits until the core acts again.
 
-After a core reset the core answers every request as stale until the bridge has sent a null request,
-so the first access also waits for that round trip. Begun once both sides act again, it takes at most
-13 ``pclk`` cycles and 10 ``clk`` cycles, which is 13 ``pclk`` cycles at the rated clocks.
+After a core reset the core answers every request as stale until the bridge has sent a null request.
+The bridge's link is held in reset up to the fourth rising ``pclk`` edge after the core has left its
+own reset, or as long as the APB side's copy if that is longer, and only then sends the null request. The first access
+also waits for that round trip. Begun once the link has left its reset, it takes at most 13 ``pclk``
+cycles and 10 ``clk`` cycles, which is 13 ``pclk`` cycles at the rated clocks.
 
 Coalescing hits. Requests of the four clusters for feature vectors meet in a 16-entry table. Two
 requests for the same index merge into one AXI read when the second is looked up before beat 0 of the
