@@ -85,10 +85,11 @@ Cause. The tree stage hangs port registers that trail their clock's mean by more
 buffer earlier: when the leaf's input net has other loads, the registers get a leaf buffer of their
 own beside them, fed from the net one tree node up. In R8, 30 leaves of late port registers moved, and
 12 of them went onto ``clknet_7_42_0_clk_regs``, whose driver stands at (90.7, 218.7) um while
-the slice's registers stand near (30, 315) um. A probe session on R8's tree database (placement
-estimates) shows the leaf ``clk_port_leaf_26`` with 219.3 ps at FF on its input wire, so the slice's
-clock arrives at 562 to 599 ps at FF against about 300 ps at the other registers, and every input path
-into the slice needs hundreds of ps of hold delay. In R7 all of the moved leaves went onto
+the slice's registers stand near (30, 315) um. A probe session on R8's tree database (the flow's
+constraints and clock wire estimate, placement estimates) clocks ``entries[196]_reg`` at 432.3 ps at
+FF through ``clk_port_leaf_25`` (112.5 ps), against 311.2 ps at the reference register of the port
+budgets. R7's tree clocks the same register at 378.9 ps against 292.1 ps. In R7 all of the moved
+leaves went onto
 ``clknet_5_10_0_clk_regs``. The step does not weigh the wire to the node it picks or the load it adds
 there, so a small change of placement can put many leaves on one far net. It needs such a bound before
 the next layout run. The step belongs to ``flow/cts.tcl``, which both levels read, so that change
@@ -111,12 +112,13 @@ for ``git apply`` on ``flow/cts.tcl``; a clean clone with R8's ``place.odb``, 14
 leaves on ``clknet_7_42_0_clk_regs`` each came out 32.8 to 35.3 ps later at SS and were undone; the 18
 on ``clknet_5_10_0_clk_regs`` came out 29.4 to 33.5 ps earlier and stayed. Setup at SS after hold
 repair improved from -210.5 ps to -105.2 ps (hold -123.0 ps before repair, 6,218 buffers), still far
-from R7's -37.0 ps. Timed with the flow's constraints at FF, the slice's clock still trails: its
-branch runs from ``clkbuf_7_42_0_clk_regs`` through a long-wire buffer (55.5 ps) to a leaf of 78.0 ps,
-513.4 ps at FF against 348.6 ps at the reference register of the port budgets, while at SS the two
-are equal (539.8 ps and 548.7 ps). The branch's delay is mostly wire, which does not speed up at FF
-as the gates do, so every input path into the slice needs about 150 ps of hold delay at FF, and that
-delay counts again against the 488 ps that the input budget leaves at SS. The cause is the slice's
+from R7's -37.0 ps. Timed the same way at FF, the slice's clock still trails: its branch runs from
+``clkbuf_7_42_0_clk_regs`` through a long-wire buffer (35.1 ps) to a leaf of 47.6 ps, 402.2 ps
+against 296.4 ps at the reference register, while at SS the flow's report has the two nearly equal
+(539.8 ps and 548.7 ps). The branch's delay has a large share of wire, which does not speed up at FF
+as the gates do, so every input path into the slice needs about 100 ps of hold delay at FF, and that
+delay counts again against the 488 ps that the input budget leaves at SS. A first probe without the
+flow's clock wire estimate read these arrivals 100 to 170 ps later and is not used here. The cause is the slice's
 place at the die's north-west edge, far from its tree node, which the tree builder does not weigh.
 The patch is kept as a probe, not in the flow: it did not bring the tree stage back to R7's figure,
 and it was not carried on to a global route.
