@@ -355,35 +355,160 @@ if {[llength $gated]} {
 # PORT REGISTERS
 # Port budgets count from the registers' mean arrival, and a port register at
 # the die's edge can trail it by more than the limit. Port registers later
-# than their clock's target are hung one buffer earlier, by leaf.
-dict for {clock limit} $port_skew_targets {
-  estimate_parasitics -placement
-  set mean [mean_arrival [register_clock_pins $clock]]
+# than their clock's target are hung one tree node earlier, by leaf, in up
+# to port_skew_rounds rounds. Long-wire buffers (wire*) that the tree's
+# repair put in, and the step's own branch buffers, count as wire, not as
+# nodes. All leaves that a round moves onto one net share one branch buffer
+# at their registers' centre: in R8 each took a leaf of its own on the net,
+# twelve leaves of the R channel's slice on a level-7 net about 150 um away
+# came out 33 to 35 ps later at SS, and 30 leaves on one level-5 net made
+# every one of them later (K13). Each move is timed once all of a round's
+# are made, and one that left its registers no earlier is undone and not
+# tried again. The R slice stands about 90 um above the tree's highest node
+# in the die's north-west corner, and one node earlier left it 32 to 66 ps
+# late at SS in R7; the next rounds take it further up the tree. Leaves and
+# branches that the moves leave without loads are removed at the end.
+proc port_register_pins {clock} {
   set cells [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] \
     [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat]]
-  set late {}
+  set pins {}
   foreach cell $cells {
     set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
-    if {[llength $pin] != 1 || [get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
-      continue
+    if {[llength $pin] == 1 && [get_name [lindex [get_property $pin clocks] 0]] eq $clock} {
+      lappend pins $pin
     }
-    set delay [expr {[get_property $pin arrival_max_rise] - $mean}]
-    if {$delay <= $limit} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set leaf_driver [driver_of [$iterm getNet]]
-    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
-      puts [format "%s: %.1f ps after the mean, not on a leaf buffer" [get_full_name $pin] $delay]
-      continue
-    }
-    puts [format "%s: %.1f ps after the mean" [get_full_name $pin] $delay]
-    dict lappend late $leaf_driver $iterm
   }
-  set count 0
-  dict for {leaf_driver iterms} $late {
-    puts "[llength $iterms] port registers of [$leaf_driver getName] moved to [hang_earlier $leaf_driver $iterms ${clock}_port_leaf_$count]"
-    incr count
+  return $pins
+}
+
+proc latest_arrival {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+# The input net of the first tree node above a leaf.
+proc node_source {leaf_driver} {
+  set node [driver_of [[$leaf_driver findITerm A] getNet]]
+  while {$node ne "" && [string match BUF* [[$node getMaster] getName]] &&
+         ([string match wire* [$node getName]] || [string match *_port_branch_* [$node getName]])} {
+    set node [driver_of [[$node findITerm A] getNet]]
+  }
+  if {$node eq "" || ![string match BUF* [[$node getMaster] getName]]} {
+    error "no tree node drives [$leaf_driver getName]"
+  }
+  return [[$node findITerm A] getNet]
+}
+
+if {![info exists port_skew_rounds]} {
+  set port_skew_rounds 3
+}
+set count 0
+set branches 0
+set touched {}
+dict for {clock limit} $port_skew_targets {
+  set stuck {}
+  for {set round 1} {$round <= $port_skew_rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_arrival [register_clock_pins $clock]]
+    set late {}
+    set late_pins {}
+    foreach pin [port_register_pins $clock] {
+      set delay [expr {[get_property $pin arrival_max_rise] - $mean}]
+      if {$delay <= $limit || [get_full_name $pin] in $stuck} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set leaf_driver [driver_of [$iterm getNet]]
+      if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+        puts [format "round %d: %s: %.1f ps after the mean, not on a leaf buffer" $round [get_full_name $pin] $delay]
+        lappend stuck [get_full_name $pin]
+        continue
+      }
+      puts [format "round %d: %s: %.1f ps after the mean" $round [get_full_name $pin] $delay]
+      dict lappend late $leaf_driver $iterm
+      dict lappend late_pins $leaf_driver $pin
+    }
+    if {![dict size $late]} {
+      break
+    }
+    set by_source {}
+    dict for {leaf_driver iterms} $late {
+      dict lappend by_source [node_source $leaf_driver] $leaf_driver
+    }
+    set moves {}
+    dict for {source leaf_drivers} $by_source {
+      set all {}
+      foreach leaf_driver $leaf_drivers {
+        lappend all {*}[dict get $late $leaf_driver]
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $all {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set branch_name ${clock}_port_branch_$branches
+      incr branches
+      set branch [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $branch_name]
+      set branch_net [odb::dbNet_create $block ${branch_name}_net]
+      $branch_net setSigType CLOCK
+      [$branch findITerm A] connect $source
+      [$branch findITerm Y] connect $branch_net
+      $branch setLocation [expr {$sum_x / [llength $all]}] [expr {$sum_y / [llength $all]}]
+      $branch setPlacementStatus PLACED
+      lappend touched $branch_name
+      puts "round $round: branch $branch_name on [$source getName] for [llength $leaf_drivers] leaves"
+      foreach leaf_driver $leaf_drivers {
+        set iterms [dict get $late $leaf_driver]
+        set pins [dict get $late_pins $leaf_driver]
+        set before [latest_arrival $pins]
+        set leaf_net [[lindex $iterms 0] getNet]
+        set name ${clock}_port_leaf_$count
+        incr count
+        new_leaf $branch_net $iterms $leaf_buffer $name
+        puts "round $round: [llength $iterms] port registers of [$leaf_driver getName] moved to $name on $branch_name"
+        lappend moves [list $iterms $pins $leaf_net $before $name]
+        lappend touched [$leaf_driver getName]
+      }
+    }
+    estimate_parasitics -placement
+    foreach move $moves {
+      lassign $move iterms pins leaf_net before name
+      set after [latest_arrival $pins]
+      if {$after < $before} {
+        puts [format "round %d: %s: %.1f ps earlier" $round $name [expr {$before - $after}]]
+        continue
+      }
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      set buffer [$block findInst $name]
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      lappend stuck {*}[lmap pin $pins {get_full_name $pin}]
+      puts [format "round %d: %s: %.1f ps later, undone" $round $name [expr {$after - $before}]]
+    }
+  }
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach name [lsort -unique $touched] {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
+      puts "$name left without loads, removed"
+      odb::dbInst_destroy $buffer
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
   }
 }
 
