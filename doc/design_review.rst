@@ -535,6 +535,21 @@ does not fix, and has not had a review of its own yet.
      - The top's chain takes the ECO stage, which repairs slew, setup and hold on the extracted routed
        wires, and which now hangs every port register over 38 ps after the mean one buffer earlier.
      - R6 (``runs/twelfth_pass.rst``)
+   * - X28
+     - The tree stage hung each late port register's leaf, with a buffer of its own, on the input net of
+       the leaf's node, weighing neither the wire to that node nor the load that many moved leaves add
+       to one net, and a long-wire buffer counted as a node. In R8 twelve leaves of the R channel's
+       slice went onto a level-7 net whose driver stood about 150 um away and came out 33 to 35 ps
+       later; hold repair on the slice's inputs then left setup at -210.5 ps after the tree and hold
+       at -58.9 ps at FF after the global route's first round.
+     - high
+     - Long-wire buffers count as wire; the leaves that a round moves onto one net share one branch
+       buffer at their registers' centre; every move is timed and undone if it left its registers no
+       earlier; registers still late climb one node further, up to three rounds.
+     - R9's tree stage on R8's placement: the slice 80.7 to 100.6 ps after the mean before, at most
+       57.3 ps at SS and 41.6 ps at FF after; setup -49.0 ps after hold repair, hold -4.3 ps at FF
+       after the global route's first round (``runs/fourteenth_pass.rst``); probe K13 without the
+       shared branch undid every move
 
 Findings of the handshake sweeps
 --------------------------------
