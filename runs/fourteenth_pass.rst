@@ -97,5 +97,54 @@ The cluster's half finished beside the top's flow: its views (331 s), then ``sig
 signoff/pca_cluster.toml -j 3 --release``, **SIGNOFF PASS** with the release bars, 29 checks,
 3,199 s, and its scan shift (111 s), SLVT share (9 s) and clock report (101 s), all exit 0.
 
-The top's detailed route and later stages, its sign-off, views and own checks had not finished when
-this record was committed.
+Top chain. The route stage took 2 h 30 min (detailed route 2 h 19 min on 14 threads, 30,521
+violations after the first pass, 0 at the end), and the ECO stage, which routes every signal net again,
+would have taken about as long again before sign-off could start in this pass. So ``make signoff`` was
+stopped as its ECO stage began (04:36 UTC), and the top went on by the route, Vt swap and final chain
+that ``SWAP_SOURCE_pca_top=route`` names:
+
+.. code-block:: sh
+
+   make signoff-pca_top SWAP_SOURCE_pca_top=route SIGNOFF_FLAGS_pca_top=--record \
+     HANDOFF_RUN_pca_top=R9 THREADS=12
+
+- Detailed route: 0 violations; setup -43.1 ps at SS on the stage's own estimate.
+- Vt swap: -16.1 ps on its extraction before, 3 cells to SLVT, -12.5 ps after (worst
+  ``u_axi.u_read.u_ar_slice.held_data[42]_reg/D``, from ``m_axi_arready``), hold +1.6 ps over both
+  corners; 1.3% SLVT.
+- Views and hand-off (``make handoff-pca_top bumps-pca_top``): 1,573 s, exit 0.
+
+Sign-off of the top (``signoff run signoff/pca_top.toml -j 12 --record``), as far as it had come when
+this record was committed:
+
+- Pass: lock, placement, structure, design, bench (16 of 16), equiv, crossings (13 of 13), coverage,
+  grid, macros, gatesim (24 of 24), parasitics, slack (60 of 60: setup +5.0 ps at SS on
+  ``u_ar_slice.held_data[42]``, hold +0.3 ps at FF on ``u_r_slice.entries[225]``, in every mode),
+  corners, power, mutants, lvs, rtl, ir, exceptions, constrained, sdc.
+- Open: size (72,737 cells against 54,000).
+- Fail: ``electrical``, on its pending row alone: nothing fails under it (worst slew 291.6 ps at SS in
+  every mode, on ``_093417_/B``), so the row is removed. ``clocks``: 17 of 1,315 port registers of
+  ``clk`` stand over 44.4 ps after the mean at SS (worst
+  ``u_point_engine.u_distance_array.coordinate_address[0][4]_reg``, 60.8 ps) and 5 at TT (47.5 ps),
+  in ``func`` and ``clusters_off``. They are the distance array's coordinate registers and the
+  registers whose moves the tree stage undid; the ECO stage, which this chain leaves out, hangs port
+  registers over 38 ps on the routed wires, as it cured R5's 20 in R6.
+- Not finished when this record was committed: drc, routing, goals and record, and the top's own
+  checks on its netlists (scan shift, SLVT share, clock report, four-state, power-off, flat timing).
+
+The routed top of R9 (``pca_top_r9_route.png``, from its final database by ``flow/cells.tcl`` and
+``scripts/layout_picture.py``):
+
+.. image:: pca_top_r9_route.png
+   :width: 480
+
+Left open
+---------
+
+- The top's chain with its ECO stage on R9's routed database (``make eco-pca_top``, then the swap and
+  final stages and sign-off), which should take the 17 late port registers under the limit.
+- The ECO stage's clock leaf procedures still repeat the tree stage's older form (one leaf each, no
+  undo, long-wire buffers counted as nodes).
+- The top's worst setup path runs from ``m_axi_arready`` through three long-wire buffers into the AR
+  slice, whose register is clocked at 425.6 ps (early) against 517.5 ps (late) at the budgets'
+  reference in the Vt swap stage's report; why the slice is clocked that early was not traced.
