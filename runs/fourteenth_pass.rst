@@ -114,13 +114,14 @@ that ``SWAP_SOURCE_pca_top=route`` names:
   corners; 1.3% SLVT.
 - Views and hand-off (``make handoff-pca_top bumps-pca_top``): 1,573 s, exit 0.
 
-Sign-off of the top (``signoff run signoff/pca_top.toml -j 12 --record``), as far as it had come when
-this record was committed:
+Sign-off of the top (``signoff run signoff/pca_top.toml -j 12 --record``, 5,339 s): **SIGNOFF FAIL**,
+26 checks passed, ``clocks`` and ``electrical`` failed, ``size`` open:
 
 - Pass: lock, placement, structure, design, bench (16 of 16), equiv, crossings (13 of 13), coverage,
   grid, macros, gatesim (24 of 24), parasitics, slack (60 of 60: setup +5.0 ps at SS on
   ``u_ar_slice.held_data[42]``, hold +0.3 ps at FF on ``u_r_slice.entries[225]``, in every mode),
-  corners, power, mutants, lvs, rtl, ir, exceptions, constrained, sdc.
+  corners, power (322.6 mW), mutants, lvs, rtl, ir, exceptions, constrained, sdc, routing, drc,
+  levels, goals. ``record`` wrote its 22 figures to ``runs/signoff.csv`` (the top's rows now R9's).
 - Open: size (72,737 cells against 54,000).
 - Fail: ``electrical``, on its pending row alone: nothing fails under it (worst slew 291.6 ps at SS in
   every mode, on ``_093417_/B``), so the row is removed. ``clocks``: 17 of 1,315 port registers of
@@ -129,8 +130,8 @@ this record was committed:
   in ``func`` and ``clusters_off``. They are the distance array's coordinate registers and the
   registers whose moves the tree stage undid; the ECO stage, which this chain leaves out, hangs port
   registers over 38 ps on the routed wires, as it cured R5's 20 in R6.
-- Not finished when this record was committed: drc, routing, goals and record, and the top's own
-  checks on its netlists (scan shift, SLVT share, clock report, four-state, power-off, flat timing).
+- Not finished when this record was committed: the top's own checks on its netlists (scan shift,
+  SLVT share, clock report, four-state, power-off, flat timing).
 
 The routed top of R9 (``pca_top_r9_route.png``, from its final database by ``flow/cells.tcl`` and
 ``scripts/layout_picture.py``):
