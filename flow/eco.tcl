@@ -227,6 +227,13 @@ puts "eco: scan shift setup WNS [ps [sta::worst_slack_cmd max]] ps"
 read_mode_constraints $::flow_sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
+
+# Both modes above hold test_mode constant, so its nets carry no slew there,
+# while sign-off judges them in every mode (R6: 388 ps on the INVx1 of
+# test_mode that drives two clusters' clamp enables). Slew and capacitance
+# are repaired once more with scan_en and test_mode free, ahead of hold.
+repair_design {*}$repair_design_options -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+restore_kept
 repair_hold
 read_mode_constraints $::flow_sdc
 
