@@ -44,7 +44,18 @@ A reset of one domain leaves the other running:
   ``stream_out_valid`` is low while the core is in reset, and beats offered at ``stream_in_*`` during
   it are dropped. APB accesses around a core reset end as given under Where requests meet.
 - ``presetn`` alone resets the APB side of the register bridge. An access in progress is abandoned and
-  may or may not have taken effect in the core. Core jobs, AXI traffic and the stream continue.
+  may or may not have taken effect in the core. Core jobs, AXI traffic and the stream continue. Only the
+  core reset clears the link, so the request of an abandoned access stays in flight, and the next access
+  is launched only after the core has answered that request and its acknowledge has fallen. The first
+  access set up once the APB side acts again therefore takes at most 6 ``pclk`` cycles and 11 ``clk``
+  cycles from the start of its setup phase instead of 7 and 7 (Where requests meet), and still at most
+  7 ``pclk`` cycles at the rated clocks. The abandoned request rose at least 5 ``pclk`` cycles before
+  that setup phase, because the APB side acts again from the fifth rising edge after ``presetn`` rises.
+  From its rise, the answer takes 4 ``clk`` cycles (two synchronizer flops, the take and the acknowledge
+  flop) and 3 ``pclk`` cycles (two synchronizer flops and the edge that drops the request), the
+  acknowledge's fall 3 ``clk`` and 3 ``pclk`` cycles, the launch of the next request one ``pclk`` cycle,
+  and that access's own round trip 4 ``clk`` and 4 ``pclk`` cycles. That is 11 of each from the
+  abandoned request's rise, so 6 ``pclk`` and 11 ``clk`` cycles from the setup phase.
 
 Ports
 -----
@@ -463,8 +474,10 @@ Throughput
 
 A sampling iteration over N points takes at most N/2 + 14 cycles. The four clusters perform 96 MACs a
 cycle at C_in = 32 and C_out = 64 while they are fed, and an encode job of that shape with at least 6
-real neighbors in 32 reaches at least 90% of it, counted over real neighbors from start to done. Every
-centroid writes K output vectors over the one 128-bit W channel (C_out/16 beats each), so a layer is
-bound by write-back when its centroids have few real neighbors. Such a layer reaches at least 90% of
-its bound, 16 x R x C_in / K MACs a cycle with R real neighbors per centroid, when it is long enough to
-cover the start of the job. The bound and that length are derived in the specification.
+real neighbors in 32 and at least 88 centroids reaches at least 90% of it, counted over real neighbors
+from start to done. Lists of about 7 real neighbors fall short of it. Every centroid writes K output
+vectors over the one 128-bit W channel (C_out/16 beats each), so a layer is bound by write-back when
+its centroids have few real neighbors. Such a layer reaches at least 90% of its bound,
+16 x R x C_in / K MACs a cycle with R real neighbors per centroid, from 88 centroids at C_in = 32,
+C_out = 64 and K = 32, except with 1 or 3 real neighbors. The bound, that length and the exceptions are
+given in the specification.

@@ -255,12 +255,27 @@ which is R >= 6 at K = 32 and C_in = 32. Below that the layer is bound by write-
 16 x R x C_in / K MACs a cycle, for example 32 MACs a cycle at R = 2, because W carries one beat a
 cycle once the first outputs reach it.
 
-A job starts with the weight load (2 x C_in x C_out / 16 cycles) and its first batch (C_in x C_out / 4
-cycles) before W carries any output. With the memory and pipeline latency this is about 900 cycles at
-C_in = 32 and C_out = 64. A sparse job therefore reaches 90% of its bound, the fraction that the dense
-goal uses, once its output takes at least nine times as many beats as its start takes cycles. At
-K = 32 and C_out = 64 (128 beats a centroid) that is a job of about 64 centroids or more. The throughput
-workload uses lists with more than 6 real neighbors in 32, and a sparse run measures the bound.
+A job starts with the weight load and its first batch before W carries any output. The coalescing table
+passes the C_in x C_out / 16 weight beats to the clusters one every other cycle, because a cluster's
+response buffer takes a beat in two cycles, and a batch takes one issue step for each input and each
+group of four outputs, so the start is 2 x C_in x C_out / 16 + C_in x C_out / 4 cycles, 768 at
+C_in = 32 and C_out = 64. Two read latencies, the pipeline and the last B response come on top. Records
+are dealt whole to the cluster with the least backlog, so a centroid count that is not a multiple of four
+also leaves clusters idle at the end. In a simulation of the RTL at C_in = 32, C_out = 64 and K = 32,
+with 20 to 40 cycles of read latency and W taken every cycle, jobs with 2, 4, 5 or 6 real neighbors
+took 930 to 1,240 cycles longer than their output beats, the most at one centroid above a multiple of
+four.
+
+A job reaches 90% of its bound, the fraction that the dense goal uses, once its output takes at least
+nine times as many beats as that overhead takes cycles. At 128 beats a centroid that is
+9 x 1,240 / 128, a job of 88 centroids or more. In the same simulation, jobs of 88 to 121 centroids
+with 2, 4, 5 or 6 real neighbors reached 90.4% of their bounds or more. A dense job needs no more
+centroids, because above R = 6 a centroid's compute outlasts its 128 beats. Jobs of 88 to 101 centroids
+with 8, 10, 12, 16 or 32 real neighbors, or with counts drawn from 6 to 12, 8 to 16 or 6 to 32, reached
+91.1% of 96 MACs a cycle or more. Two cases fall short at every length simulated, for a cause not yet
+traced. Lists of 1 or 3 real neighbors reached about 65% of their bounds at 128 centroids, and lists of
+7 reached 87% to 89% of 96 MACs a cycle at 128 and 256 centroids. The throughput workload uses lists
+with more than 6 real neighbors in 32, and a sparse run measures the bound.
 
 Clocks and resets
 -----------------
