@@ -272,10 +272,14 @@ nine times as many beats as that overhead takes cycles. At 128 beats a centroid 
 with 2, 4, 5 or 6 real neighbors reached 90.4% of their bounds or more. A dense job needs no more
 centroids, because above R = 6 a centroid's compute outlasts its 128 beats. Jobs of 88 to 101 centroids
 with 8, 10, 12, 16 or 32 real neighbors, or with counts drawn from 6 to 12, 8 to 16 or 6 to 32, reached
-91.1% of 96 MACs a cycle or more. Two cases fall short at every length simulated, for a cause not yet
-traced. Lists of 1 or 3 real neighbors reached about 65% of their bounds at 128 centroids, and lists of
-7 reached 87% to 89% of 96 MACs a cycle at 128 and 256 centroids. The throughput workload uses lists
-with more than 6 real neighbors in 32, and a sparse run measures the bound.
+91.1% of 96 MACs a cycle or more. Two cases fall short at every length simulated. At R = 1, 3 and 7 a
+record takes R + 1 entries of the 16-entry item queue in ``pca_cluster_writeback``, so a full queue ends
+at a record's first filling slot and holds back the rest of that record in the cluster's intake and lane,
+and the dispatcher, whose count for that cluster is zero once its real slots are requested, keeps
+choosing it by the lowest number and waits for its lane while the other clusters idle. Lists of 1 or 3
+real neighbors reached about 65% of their bounds at 128 centroids, and lists of 7 reached 87% to 89% of
+96 MACs a cycle at 128 and 256 centroids. The throughput workload uses lists with more than 6 real
+neighbors in 32, and a sparse run measures the bound.
 
 Clocks and resets
 -----------------
