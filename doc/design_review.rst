@@ -555,7 +555,8 @@ Findings of the handshake sweeps
 --------------------------------
 
 These came from directed bench runs that sweep the reset pulse, the clock ratio and the regulator's
-timing around the two handshakes that cross a core reset.
+timing around the two handshakes that cross a core reset. X29 came from a sweep of encode job shapes
+(B11).
 
 .. list-table::
    :header-rows: 1
@@ -606,3 +607,16 @@ timing around the two handshakes that cross a core reset.
      - low
      - none, by reasoning only
      - not tested
+   * - X29
+     - At R = 1, 3 and 7 real neighbors a record takes R + 1 entries of a cluster's 16-entry write-back
+       item queue, so a full queue ends at a record's first filling slot and the rest of the record
+       waits in the cluster's intake and dispatch lane. That cluster's backlog is already 0, so the
+       cluster choice ties it with the idle clusters, keeps picking it by its lower number and waits for
+       its busy lane while the others idle. At 128 centroids jobs reach 65.1% and 64.2% of their bound at
+       R = 1 and 3 and 88.9% of 96 MACs a cycle at R = 7 (B11).
+     - medium
+     - Open. Comparing ``{!lane_empty, backlog}`` instead of the backlog alone in the cluster choice of
+       ``pca_dispatch`` gave 94.7% and 94.5% of the bound at R = 1 and 3 and 93.2% at R = 7 and 128
+       centroids and left R = 2 to 6 within 0.2 points, and with it the 12 bench runs passed at
+       macs_per_cycle 90.807 (B11). The RTL is not changed, because the change needs a new layout of the top.
+     - B11 (the rate sweep on a copy of the bench, with and without the change)
