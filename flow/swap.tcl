@@ -26,6 +26,13 @@ if {$::env(PHASE) eq "extract"} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# The port budgets' reference register is chosen from the clock arrivals
+# when the constraints are read, so they are read again on the routed wires.
+# Chosen before them, R10's reference stood about 80 ps after the registers'
+# mean, and an output path that read +115 ps here missed sign-off by 6.9 ps.
+read_constraints
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 report_stage swap_before
 
@@ -89,6 +96,71 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   }
 }
 puts "swap: $swapped cells to SLVT"
+
+# CAPTURE SIDE
+# What still misses then mostly starts at an input port and ends on a
+# register that the tree clocks well before the port budgets' reference
+# (R10: m_axi_arready into the AR slice, clocked about 97 ps before it at
+# SS). Each such register takes its SLVT twin for the shorter setup time,
+# and where the path starts at an input port its leaf buffer takes the RVT
+# twin, which clocks the leaf's registers some 8 ps later. Both are undone
+# if the worst setup slack does not rise or hold falls below zero.
+proc twin_of {master_name flavour} {
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master_name _ASAP7_75t_$flavour twin] || $twin eq $master_name} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $twin]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+proc clock_leaf {cell} {
+  set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set setup_before [sta::worst_slack_cmd max]
+set changes {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $swap_margin -sort_by_slack] {
+  set pins [[$path_end path] pins]
+  set end_cell [get_cells -quiet -of_objects [lindex $pins 0]]
+  if {$end_cell eq ""} {
+    continue
+  }
+  set register [sta::sta_to_db_inst $end_cell]
+  set targets [list $register SL]
+  if {[llength [get_ports -quiet [get_full_name [lindex $pins end]]]]} {
+    set leaf [clock_leaf $end_cell]
+    if {$leaf ne ""} {
+      lappend targets $leaf R
+    }
+  }
+  foreach {inst flavour} $targets {
+    set twin [twin_of [[$inst getMaster] getName] $flavour]
+    if {$twin ne "" && [[$inst getMaster] getName] ni $kept_masters} {
+      lappend changes [list $inst [$inst getMaster]]
+      $inst swapMaster $twin
+    }
+  }
+}
+set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
+puts [format "swap: capture side, %d cells, setup %.1f ps to %.1f ps, hold %.1f ps" [llength $changes] \
+  [ps $setup_before] [ps $setup_after] [ps $hold_after]]
+if {$setup_after <= $setup_before || $hold_after < 0} {
+  foreach change [lreverse $changes] {
+    lassign $change inst master
+    $inst swapMaster $master
+  }
+  puts "swap: capture side undone"
+}
 report_stage swap
 puts "swap: hold WNS [ps [sta::worst_slack_cmd min]] ps over both corners"
 
