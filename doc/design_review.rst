@@ -550,6 +550,20 @@ does not fix, and has not had a review of its own yet.
        57.3 ps at SS and 41.6 ps at FF after; setup -49.0 ps after hold repair, hold -4.3 ps at FF
        after the global route's first round (``runs/fourteenth_pass.rst``); probe K13 without the
        shared branch undid every move
+   * - X30
+     - The Vt swap stage read its constraints before the routed parasitics, and the port budgets'
+       reference register is chosen from the clock arrivals when the constraints are read. On R10's
+       ECO database the stage's reference stood about 80 ps after the registers' mean: it read the
+       output path of ``m_axi_arcache[1]`` at +115.1 ps and the AR slice's input path at -24.4 ps,
+       where sign-off found -6.9 ps and -2.3 ps, so it swapped none of the output path's cells.
+     - high
+     - The stage reads its constraints again after the parasitics. Registers that still miss on a path
+       take their SLVT twins, and where the path starts at an input port their leaf buffers take the
+       RVT twins, which clock them about 8 ps later; the step is undone if it does not raise the worst
+       setup slack or if it takes hold below zero. The ECO stage reads its constraints in the same
+       order and is not changed (Open in the README).
+     - R10 (``runs/fifteenth_pass.rst``): -8.3 ps on the stage's extraction before the swap, +5.1 ps
+       after 52 cells; sign-off +3.6 ps at SS and hold +1.3 ps at FF, output setup passing
 
 Findings of the handshake sweeps
 --------------------------------

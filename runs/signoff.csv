@@ -29,16 +29,16 @@ pca_top,bench_power_encode_cycles_before,7606
 pca_top,bench_sample_overhead_cycles,7.2
 pca_top,bench_sparse_bound_macs_per_cycle,32
 pca_top,bench_sparse_macs_per_cycle,26.293
-pca_top,cell_area_um2,14539.8
+pca_top,cell_area_um2,14558
 pca_top,core_area_um2,151773
 pca_top,die_area_um2,155231
 pca_top,excepted_endpoints,642
 pca_top,exceptions,14
-pca_top,hold_slack_ns,0.000345
+pca_top,hold_slack_ns,0.001318
 pca_top,max_delays_ns,0.888
 pca_top,period_ns,0.888
-pca_top,power_mw,322.607
-pca_top,setup_slack_ns,0.00498
+pca_top,power_mw,322.684
+pca_top,setup_slack_ns,0.003601
 pca_top,synth_cells,77750
 pca_top,timed_endpoints,110199
-pca_top,wire_length_um,1.00694e+06
+pca_top,wire_length_um,1.00704e+06
