@@ -302,8 +302,13 @@ module pca_dispatch (
   end
 
   // CLUSTER CHOICE
-  // Six compares side by side keep the pick to one stage. The choice lags
-  // the counts by a cycle, so no record is dealt in the cycle after a beat moves.
+  // A record is dealt only to an empty lane, so a cluster whose lane still
+  // sends a record comes after every cluster whose lane is empty; the smaller
+  // backlog, then the lower number, decides among the rest. A lane stays busy
+  // while its cluster has no room for the rest of its record, and its backlog
+  // can then be 0. Six compares side by side keep the pick to one stage. The
+  // choice lags the counts by a cycle, so no record is dealt in the cycle
+  // after a beat moves.
   logic [3:0][3:0] preferred;            // preferred[a][b]: a is taken before b
   logic [3:0]      least;
   logic [1:0]      choice;
@@ -313,7 +318,7 @@ module pca_dispatch (
     preferred = '0;
     for (int first = 0; first < 4; first++) begin
       for (int second = first + 1; second < 4; second++) begin
-        preferred[first][second] = backlog[first] <= backlog[second];
+        preferred[first][second] = {!lane_empty[first], backlog[first]} <= {!lane_empty[second], backlog[second]};
         preferred[second][first] = !preferred[first][second];
       end
     end
