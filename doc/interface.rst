@@ -48,14 +48,17 @@ A reset of one domain leaves the other running:
   core reset clears the link, so the request of an abandoned access stays in flight, and the next access
   is launched only after the core has answered that request and its acknowledge has fallen. The first
   access set up once the APB side acts again therefore takes at most 6 ``pclk`` cycles and 11 ``clk``
-  cycles from the start of its setup phase instead of 7 and 7 (Where requests meet), and still at most
-  7 ``pclk`` cycles at the rated clocks. The abandoned request rose at least 5 ``pclk`` cycles before
+  cycles from the start of its setup phase, or 7 and 7 (Where requests meet) where that is longer, and
+  still at most 7 ``pclk`` cycles at the rated clocks. The abandoned request rose at least 5 ``pclk`` cycles before
   that setup phase, because the APB side acts again from the fifth rising edge after ``presetn`` rises.
   From its rise, the answer takes 4 ``clk`` cycles (two synchronizer flops, the take and the acknowledge
   flop) and 3 ``pclk`` cycles (two synchronizer flops and the edge that drops the request), the
   acknowledge's fall 3 ``clk`` and 3 ``pclk`` cycles, the launch of the next request one ``pclk`` cycle,
   and that access's own round trip 4 ``clk`` and 4 ``pclk`` cycles. That is 11 of each from the
-  abandoned request's rise, so 6 ``pclk`` and 11 ``clk`` cycles from the setup phase.
+  abandoned request's rise, so 6 ``pclk`` and 11 ``clk`` cycles from the setup phase. Where the
+  abandoned request has been answered and its acknowledge has fallen before the access would launch,
+  the access takes its own 7 ``pclk`` and 7 ``clk`` cycles, which is the longer bound whenever a
+  ``pclk`` cycle is longer than four ``clk`` cycles.
 
 Ports
 -----
