@@ -87,7 +87,7 @@
       "+test=frame",
       "+test=limits",
       "+test=coalesce",
-      "+test=backpressure",
+      "+test=backpressure,short_lists",
       "+test=core_reset",
       "+test=short_reset,link_resync",
       "+test=apb_reset,link_presetn",

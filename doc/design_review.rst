@@ -46,7 +46,9 @@ First round
        against 21,845 compute cycles).
      - medium
      - The specification derives the bound. The workload uses lists above it.
-     - ``test=workload`` prints macs_per_cycle, ``test=backpressure`` prints the sparse rate and its bound
+     - ``test=workload`` prints macs_per_cycle, ``test=backpressure`` prints the sparse rate and its
+       bound, and ``short_lists`` in the same run fails a job of 1, 3 or 7 real neighbors in 32 that
+       reaches less than 90% of its bound
    * - R5
      - A core reset alone breaks AXI4: valids dropped without handshake, bursts cut, stale beats taken
        as new.
@@ -633,4 +635,6 @@ timing around the two handshakes that cross a core reset. X29 came from a sweep 
        ``pca_dispatch`` gave 94.7% and 94.5% of the bound at R = 1 and 3 and 93.2% at R = 7 and 128
        centroids and left R = 2 to 6 within 0.2 points, and with it the 12 bench runs passed at
        macs_per_cycle 90.807 (B11). The RTL is not changed, because the change needs a new layout of the top.
-     - B11 (the rate sweep on a copy of the bench, with and without the change)
+     - B11 (the rate sweep on a copy of the bench, with and without the change), and ``short_lists`` in
+       ``test=backpressure,short_lists`` (128 centroids at R = 1, 3 and 7, held to 14.4, 43.2 and
+       86.4 MACs a cycle)

@@ -406,6 +406,12 @@ def make_all(folder):
     build(case, rng, points, 1, [dict(centroids=1, search=0, k=4, radius=40000, encode=False),
                                  dict(centroids=1, search=1, k=2, radius=0, encode=False)])
 
+    # Short lists: exactly 1, 3 and 7 real neighbors in 32, bound by write-back
+    for real, seed in ((1, 54), (3, 55), (7, 56)):
+        case, rng = new("short_r%d" % real, seed)
+        lists = window_lists(rng, 128, 32, lambda c: real, 2048, 48, 23)
+        build(case, rng, [], 0, [dict(lists=lists, k=32, c_in=32, c_out=64)])
+
     os.makedirs(folder, exist_ok=True)
     for case in cases:
         case.write(folder)

@@ -81,7 +81,7 @@ module pca_tb;
   localparam int POOLED = 4;
 
   localparam int MEMORY_WORDS = 131072;
-  localparam int EXPECT_WORDS = 16384;
+  localparam int EXPECT_WORDS = 16385;     // count and 128 x 32 x 4 output beats
 
   // CLOCKS AND RESETS
   real period_ns = 0.888;
@@ -1409,6 +1409,39 @@ module pca_tb;
     print_figure("sparse_bound_macs_per_cycle", bound);
   endtask
 
+  // Jobs whose lists hold 1, 3 and 7 real neighbors in 32, bound by write-back
+  task automatic test_short_lists();
+    string names [0:2] = '{"short_r1", "short_r3", "short_r7"};
+    for (int slot = 0; slot < 3; slot++) begin
+      load_case(slot, names[slot]);
+    end
+    set_memory(100, 100, 20, 40, 1, 10);
+    start_run();
+    write_reg(IRQ_ENABLE, 32'h3);
+    power_up();
+
+    // Each job reaches 90% of min(96, 16 x R x C_in / K)
+    for (int slot = 0; slot < 3; slot++) begin
+      logic [31:0] cycles;
+      real macs;
+      real bound;
+      real rate;
+      run_encode(slot, 0, 0, 150000);
+      read_reg(PERF_ENCODE_CYCLES, cycles);
+      macs = real'(layer(slot, 0, REAL_ITEMS)) * real'(layer(slot, 0, C_IN)) * real'(layer(slot, 0, C_OUT));
+      bound = macs / real'(layer(slot, 0, OUTPUT_BEATS));
+      if (bound > 96.0) begin
+        bound = 96.0;
+      end
+      rate = macs / real'(cycles);
+      $display("%0.3f ns: %s rate %0.2f MACs a cycle over %0d cycles, bound %0.2f, at least %0.2f", $realtime,
+               names[slot], rate, cycles, bound, 0.9 * bound);
+      if (rate < 0.9 * bound) begin
+        complain($sformatf("%s at %0.2f MACs a cycle, under 90%% of its bound %0.2f", names[slot], rate, bound));
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     logic error;
@@ -2536,6 +2569,7 @@ module pca_tb;
       "limits": test_limits();
       "coalesce": test_coalesce();
       "backpressure": test_backpressure();
+      "short_lists": test_short_lists();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "reset_phases": test_reset_phases();
