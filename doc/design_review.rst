@@ -631,10 +631,11 @@ timing around the two handshakes that cross a core reset. X29 came from a sweep 
        its busy lane while the others idle. At 128 centroids jobs reach 65.1% and 64.2% of their bound at
        R = 1 and 3 and 88.9% of 96 MACs a cycle at R = 7 (B11).
      - medium
-     - Open. Comparing ``{!lane_empty, backlog}`` instead of the backlog alone in the cluster choice of
-       ``pca_dispatch`` gave 94.7% and 94.5% of the bound at R = 1 and 3 and 93.2% at R = 7 and 128
-       centroids and left R = 2 to 6 within 0.2 points, and with it the 12 bench runs passed at
-       macs_per_cycle 90.807 (B11). The RTL is not changed, because the change needs a new layout of the top.
-     - B11 (the rate sweep on a copy of the bench, with and without the change), and ``short_lists`` in
-       ``test=backpressure,short_lists`` (128 centroids at R = 1, 3 and 7, held to 14.4, 43.2 and
-       86.4 MACs a cycle)
+     - The cluster choice of ``pca_dispatch`` compares ``{!lane_empty, backlog}``, so a cluster whose
+       lane is empty always comes before one whose lane is busy. Lists of 7 keep a longer start, one
+       short batch in most clusters while the first runs of filling slots are written, so the stated
+       job length is 128 centroids (specification, Write-back bound). In B12, jobs of 128 centroids
+       reached 94.6%, 94.5% and 92.0% of their bound at R = 1, 3 and 7 at worst
+     - ``short_lists`` in ``test=backpressure,short_lists`` (128 centroids at R = 1, 3 and 7, held to
+       14.4, 43.2 and 86.4 MACs a cycle, failing on the choice by backlog alone), and B11 and B12 (rate
+       sweeps on a copy of the bench)

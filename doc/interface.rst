@@ -476,11 +476,9 @@ Throughput
 ----------
 
 A sampling iteration over N points takes at most N/2 + 14 cycles. The four clusters perform 96 MACs a
-cycle at C_in = 32 and C_out = 64 while they are fed, and an encode job of that shape with at least 6
-real neighbors in 32 and at least 88 centroids reaches at least 90% of it, counted over real neighbors
-from start to done. Lists of 7 real neighbors fall short of it in jobs of up to 128 centroids (B11).
-Every centroid writes K output vectors over the one 128-bit W channel (C_out/16 beats each), so a layer
-is bound by write-back when its centroids have few real neighbors. Such a layer reaches at least 90% of
-its bound, 16 x R x C_in / K MACs a cycle with R real neighbors per centroid, from 88 centroids at
-C_in = 32, C_out = 64 and K = 32, except with 1 or 3 real neighbors (B11). The bound, that length and
-the exceptions are given in the specification.
+cycle at C_in = 32 and C_out = 64 while they are fed. Every centroid writes K output vectors over the
+one 128-bit W channel (C_out/16 beats each), so a layer is bound by write-back when its centroids have
+few real neighbors, at 16 x R x C_in / K MACs a cycle with R real neighbors per centroid. An encode job
+at C_in = 32, C_out = 64 and K = 32 with at least 128 centroids reaches at least 90% of the smaller of
+the two bounds, whatever the count of real neighbors, counted over real neighbors from start to done.
+The bounds and that length are derived in the specification.

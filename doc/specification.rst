@@ -260,28 +260,30 @@ passes the C_in x C_out / 16 weight beats to the clusters one every other cycle,
 response buffer takes a beat in two cycles, and a batch takes one issue step for each input and each
 group of four outputs, so the start is 2 x C_in x C_out / 16 + C_in x C_out / 4 cycles, 768 at
 C_in = 32 and C_out = 64. Two read latencies, the pipeline and the last B response come on top. Records
-are dealt whole to the cluster with the least backlog, so a centroid count that is not a multiple of four
-also leaves clusters idle at the end. In B11, a simulation of the RTL at C_in = 32, C_out = 64 and
-K = 32 with 20 to 40 cycles of read latency and W taken every cycle, jobs with 2, 4, 5 or 6 real
-neighbors took 936 to 1,230 cycles longer than their output beats, the most at one centroid above a
-multiple of four.
+are dealt whole, each to a cluster whose dispatch lane is empty, so a centroid count that is not a
+multiple of four also leaves clusters idle at the end.
 
-A job reaches 90% of its bound, the fraction that the dense goal uses, once its output takes at least
-nine times as many beats as that overhead takes cycles. At 128 beats a centroid that is
-9 x 1,230 / 128 = 86.5 centroids, so we give 88 centroids or more, the next length that B11 simulated.
-In the same simulation, jobs of 88 to 121 centroids with 2, 4, 5 or 6 real neighbors reached 90.4% of
-their bounds or more. A dense job needs no more centroids, because above R = 6 a centroid's compute
-outlasts its 128 beats. Jobs of 88 to 101 centroids with 8, 10, 12, 16 or 32 real neighbors, or with
-counts drawn from 6 to 12, 8 to 16 or 6 to 32, reached 91.2% of 96 MACs a cycle or more. Lists of 1 or
-3 real neighbors fall short at every length simulated, and lists of 7 up to 128 centroids. At R = 1, 3
-and 7 a record takes R + 1 entries of the 16-entry item queue in ``pca_cluster_writeback``, so a full
-queue ends at a record's first filling slot and holds back the rest of that record in the cluster's
-intake and lane, and the dispatcher, whose count for that cluster is zero once its real slots are
-requested, keeps choosing it by the lowest number and waits for its lane while the other clusters
-idle. Lists of 1 or 3 real neighbors reached 65.1% and 64.2% of their bounds at 128 centroids and at
-most 67.0% at 256. Lists of 7 reached 86.9%, 84.5% and 88.9% of 96 MACs a cycle at 88, 101 and 128
-centroids and 90.2% at 256. The throughput workload uses lists with more than 6 real neighbors in 32,
-and a sparse run measures the bound.
+Lists of 7 real neighbors start more slowly. A record then takes 8 of the 16 entries of a cluster's
+write-back item queue (its real slots and one entry for its run of filling slots), and a batch of six
+spans two records. The four clusters start together, so their first runs of filling slots reach W at
+the same time, and the queue stays full until they are written. The next record then reaches some
+clusters after their running batch has ended, and each of those closes one batch of about three items.
+After that every batch is full.
+
+B12 simulates the RTL at C_in = 32, C_out = 64 and K = 32 with 20 to 40 cycles of read latency, AW and
+W taken every cycle and B 8 to 30 cycles (or 1 to 10) after the last W beat. Its jobs took at most
+1,007 cycles longer than their bound with 1 to 6 real neighbors, at most 1,246 with 8 or more, and at most
+1,859 with 7. The bound is the larger of the job's output beats and its compute cycles at 96 MACs a
+cycle.
+
+A job reaches 90% of its bound once the bound takes at least nine times as many cycles as that
+overhead. A centroid's bound takes 128 cycles up to R = 6 (its beats) and R x C_in x C_out / 96 cycles
+from R = 6 (its compute), 149.3 at R = 7. Lists of 7 need the most centroids, 9 x 1,859 / 149.3 = 112,
+against 71 for 1 to 6 real neighbors and 66 for 8 or more. We give 128 centroids or more, which covers an
+overhead of up to 2,123 cycles at R = 7. In B12, every job of 128 centroids or more with 1 to 32 real
+neighbors in each list reached at least 92.0% of its bound (the least at R = 7), and jobs whose counts
+were drawn from 1 to 8, 6 to 12 or 1 to 32 reached at least 90.7%. The throughput workload uses lists
+with more than 6 real neighbors in 32, and a sparse run measures the bound.
 
 Clocks and resets
 -----------------

@@ -23,7 +23,24 @@ RATE = re.compile(r"RATE (\S+) centroids (\d+) real (\d+) perf (\d+) port \d+ ma
 
 
 # JOB SHAPES
-def shapes():
+# B11 swept lengths around 88 centroids on the RTL before the dispatcher's
+# change. B12 sweeps 96 to 256 centroids on the changed RTL, then four list
+# draws and memory seeds at 112 to 136 centroids with B after 8 to 30 cycles
+# (a) or 1 to 10 cycles (b).
+def shapes(sweep):
+    if sweep == "b12":
+        for real in (1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 16, 32):
+            for centroids in (96, 104, 112, 120, 128, 136, 144, 160, 192, 256):
+                yield "r%d_m%d" % (real, centroids), real, real, centroids
+        for low, high in ((1, 8), (6, 12), (1, 32)):
+            for centroids in (112, 128, 160):
+                yield "r%dto%d_m%d" % (low, high, centroids), low, high, centroids
+        for real in (1, 3, 6, 7, 8):
+            for centroids in (112, 120, 128, 136):
+                for seed in range(4):
+                    for traffic in ("a", "b"):
+                        yield "r%d_m%d_s%d%s" % (real, centroids, seed, traffic), real, real, centroids
+        return
     for real in (2, 4, 5, 6):
         for centroids in (81, 85, 88, 89, 92, 93, 97, 101, 105, 113, 121):
             yield "r%d_m%d" % (real, centroids), real, real, centroids
@@ -45,11 +62,12 @@ def apply_patch(patch):
         sys.exit("%s does not apply:\n%s" % (patch, done.stdout + done.stderr))
 
 
-def build_bench(rtl_patch, jobs):
+def build_bench(sweep, rtl_patch, jobs):
     shutil.rmtree(BUILD, ignore_errors=True)
     for folder in ("rtl", "tb"):
         shutil.copytree(os.path.join(ROOT, folder), os.path.join(BUILD, folder))
-    apply_patch(os.path.join(ROOT, "runs", "b11_rate_test.patch"))
+    # Each sweep's rate test fits the bench of the commit that its row names
+    apply_patch(os.path.join(ROOT, "runs", "%s_rate_test.patch" % sweep))
     if rtl_patch:
         apply_patch(rtl_patch)
 
@@ -80,7 +98,14 @@ def run_case(shape):
     make_cases.build(case, rng, [], 0, [dict(lists=lists, k=32, c_in=32, c_out=64)])
     case.write(cases)
 
-    done = subprocess.run([BENCH, "+test=rate", "+cases=" + name, "+period_ns=0.888"], cwd=folder,
+    # A name ending in _sNa or _sNb sets the memory's seed and the B delay
+    plusargs = []
+    draw = re.search(r"_s(\d+)([ab])$", name)
+    if draw:
+        plusargs.append("+seed=%d" % (int(draw.group(1)) * 7919 + 1))
+        if draw.group(2) == "b":
+            plusargs += ["+wmin=1", "+wmax=10"]
+    done = subprocess.run([BENCH, "+test=rate", "+cases=" + name] + plusargs + ["+period_ns=0.888"], cwd=folder,
                           capture_output=True, text=True)
     with open(os.path.join(folder, "rate.log"), "w") as log:
         log.write(done.stdout + done.stderr)
@@ -95,17 +120,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("-j", type=int, default=3, help="cases run at once")
     parser.add_argument("--rtl-patch", help="patch applied to the copy of rtl/")
+    parser.add_argument("--sweep", choices=("b11", "b12"), default="b11", help="the set of job shapes")
     options = parser.parse_args()
     start = time.time()
-    build_bench(options.rtl_patch, options.j)
+    build_bench(options.sweep, options.rtl_patch, options.j)
 
     print("%-13s %9s %9s %7s %10s %7s %8s" % ("case", "centroids", "neighbors", "cycles", "MACs/cycle", "% bound",
                                               "overhead"))
     with ThreadPoolExecutor(options.j) as pool:
-        for name, centroids, real, cycles, rate, percent, overhead in pool.map(run_case, list(shapes())):
+        for name, centroids, real, cycles, rate, percent, overhead in pool.map(run_case, list(shapes(options.sweep))):
             print("%-13s %9s %9s %7s %10s %7s %8.0f" % (name, centroids, real, cycles, rate, percent, float(overhead)),
                   flush=True)
-    print("%d cases in %.0f s with the build" % (len(list(shapes())), time.time() - start))
+    print("%d cases in %.0f s with the build" % (len(list(shapes(options.sweep))), time.time() - start))
 
 
 if __name__ == "__main__":
