@@ -44,7 +44,15 @@ FINISH = flow/settings_finish.tcl flow/checks.tcl $(call CONSTRAINTS,$(1)) $(if 
 INPUTS_cts = flow/cts.tcl build/$(1)/place.odb $(call FINISH,$(1))
 INPUTS_global_route = flow/global_route.tcl build/$(1)/cts.odb $(call FINISH,$(1))
 INPUTS_route = flow/route.tcl build/$(1)/global_route.odb $(call FINISH,$(1))
-INPUTS_eco = flow/eco.tcl build/$(1)/route.odb $(call FINISH,$(1))
+# A functional patch: ECO_SOURCE_LEVEL=base starts the ECO stage from
+# build/LEVEL/base.odb, a routed database of an earlier RTL put there by
+# hand, and ECO_PATCH_LEVEL names a file that lists the registers whose next
+# state the RTL changed. Their cones come from the level's synthesized
+# netlist (scripts/eco_cone.py, flow/eco_patch.tcl).
+ECO_SOURCE = $(or $(ECO_SOURCE_$(1)),route)
+ECO_PATCH = $(ECO_PATCH_$(1))
+ECO_CONE_INPUTS = $(if $(call ECO_PATCH,$(1)),$(call ECO_PATCH,$(1)) flow/eco_patch.tcl scripts/eco_cone.py build/$(1)/synth.v)
+INPUTS_eco = flow/eco.tcl build/$(1)/$(call ECO_SOURCE,$(1)).odb $(call FINISH,$(1)) $(call ECO_CONE_INPUTS,$(1))
 # The cluster's final stage takes its routed database. The top's chain is
 # route, eco, swap, final. The ECO stage (make eco-LEVEL) repairs the routed
 # database on its extracted wires under the functional and scan shift
@@ -140,8 +148,13 @@ build/%/global_route.odb: build/%/global_route.hash
 build/%/route.odb: build/%/route.hash
 	$(call RUN,$(OPENROAD) flow/route.tcl,route)
 
+ECO_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(PLATFORM)/lef/fakeram*.lef)
+
 build/%/eco.odb: build/%/eco.hash
-	$(call RUN,$(OPENROAD) flow/eco.tcl,eco)
+	$(if $(call ECO_PATCH,$*),$(call RUN,python3 scripts/eco_cone.py build/$*/synth.v build/$*/tmp/eco_cone.tcl \
+	  $(ECO_LEFS) $(wildcard build/*/abstract.lef) -- $$(grep -v '^#' $(call ECO_PATCH,$*)),eco_cone))
+	$(call RUN,SOURCE=$(call ECO_SOURCE,$*) ECO_CONE=$(if $(call ECO_PATCH,$*),build/$*/tmp/eco_cone.tcl) $(OPENROAD) flow/eco.tcl,eco)
 
 build/%/swap.odb: build/%/swap.hash
 	$(call RUN,SOURCE=$(call SWAP_SOURCE,$*) PHASE=extract $(OPENROAD) flow/swap.tcl,swap_extract)

@@ -4,7 +4,9 @@ source flow/checks.tcl
 
 # LOAD
 read_corners
-read_db $build_dir/route.odb
+# SOURCE is route, or base for a routed database of an earlier RTL that a
+# functional patch brings to the current one (flow/eco_patch.tcl).
+read_db $build_dir/$::env(SOURCE).odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -37,13 +39,18 @@ if {$shift_sdc eq $::flow_sdc || ![file exists $shift_sdc]} {
 
 # PARASITICS
 # Extraction alone does not annotate the timer, so the wires are read back
-# from their SPEF at both corners.
+# from their SPEF at both corners. The constraints are read again after them,
+# because the port budgets take their reference register's latency when
+# they are read: chosen on the unrouted arrivals, it stood about 80 ps off
+# the routed mean (the Vt swap stage reads them in the same order).
 proc read_routed_parasitics {spef} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  read_constraints
+  set_propagated_clock [all_clocks]
 }
 read_routed_parasitics $build_dir/tmp/eco_before.spef
 report_stage eco_before
@@ -89,6 +96,11 @@ foreach net [$block getNets] {
 # after legalization.
 remove_fillers
 global_route -start_incremental
+
+# FUNCTIONAL PATCH
+if {$::env(ECO_CONE) ne ""} {
+  source flow/eco_patch.tcl
+}
 
 # PORT REGISTERS
 # Port budgets count from the registers' mean arrival. The tree stage hangs
@@ -190,8 +202,12 @@ dict for {clock target} $port_skew_targets {
     dict lappend late $leaf_driver [sta::sta_to_db_pin $pin]
   }
   puts [format "eco: %s port registers at most %.1f ps after the mean of %.1f ps" $clock $worst $mean]
+  # A database that an earlier ECO stage wrote holds leaves of these names already.
   set count 0
   dict for {leaf_driver iterms} $late {
+    while {[$block findInst eco_${clock}_port_leaf_$count] ne "NULL"} {
+      incr count
+    }
     puts "eco: [llength $iterms] port registers of [$leaf_driver getName] moved to [earlier_leaf $leaf_driver $iterms eco_${clock}_port_leaf_$count]"
     incr count
   }

@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Fan-in cones of named registers in a synthesized netlist, written as Tcl for a functional ECO.
+
+Usage: eco_cone.py NETLIST OUT.tcl LEF... -- REGISTER...
+
+The cone of each register's D pin runs back through combinational kit cells
+and stops at register, clock gate, latch and macro outputs and at input
+ports. flow/eco.tcl reads the Tcl that this writes: eco_cone_cells (name,
+master and pin-to-net pairs of each combinational cell), eco_cone_sources
+(each net at the cone's edge with the instance and pin, or the port, that
+drives it) and eco_cone_targets (each register with the net on its D pin).
+Names are the netlist's; the ECO gives the cells and inner nets new ones.
+"""
+
+import re
+import sys
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
+TIE = re.compile(r"^TIE(HI|LO)")
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def lef_outputs(paths):
+    """Output pins of every macro in the LEFs."""
+    outputs = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    outputs.setdefault(macro, set())
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin and words[1].startswith("OUTPUT"):
+                    outputs[macro].add(pin)
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return outputs
+
+
+def read_netlist(path):
+    """Instances (name: master, pins) and input ports of a flat netlist."""
+    instances = {}
+    inputs = set()
+    with open(path) as handle:
+        text = handle.read()
+    for match in re.finditer(r"^\s*input\s+(\[[^\]]*\]\s*)?(\S+);", text, re.M):
+        inputs.add(match.group(2))
+    current = None
+    body = []
+    for line in text.splitlines():
+        if current is None:
+            match = INSTANCE.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire"):
+                current = (match.group(1), match.group(2).lstrip("\\").strip())
+                body = []
+            continue
+        if line.strip() == ");":
+            pins = {pin: net.strip() for pin, net in CONNECTION.findall(" ".join(body))}
+            instances[current[1]] = (current[0], pins)
+            current = None
+        else:
+            body.append(line)
+    return instances, inputs
+
+
+def port_name(net):
+    """The port a net names, without its bit: m_axi_rid[2] -> m_axi_rid."""
+    return re.sub(r"\s*\[\d+\]$", "", net.lstrip("\\"))
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    arguments = sys.argv[1:]
+    if "--" not in arguments or len(arguments) < 5:
+        sys.exit(__doc__)
+    split = arguments.index("--")
+    netlist, out = arguments[:2]
+    lefs = arguments[2:split]
+    registers = arguments[split + 1:]
+
+    outputs = lef_outputs(lefs)
+    instances, inputs = read_netlist(netlist)
+    driver = {}
+    for name, (master, pins) in instances.items():
+        if master not in outputs:
+            sys.exit("%s: master %s is in no LEF given" % (name, master))
+        for pin, net in pins.items():
+            if pin in outputs[master] and net:
+                driver[net] = (name, pin)
+
+    cells = {}
+    sources = {}
+    targets = []
+    for register in registers:
+        if register not in instances:
+            sys.exit("register %s is not in %s" % (register, netlist))
+        master, pins = instances[register]
+        if not SEQUENTIAL.match(master) or "D" not in pins:
+            sys.exit("%s (%s) is no register with a D pin" % (register, master))
+        targets.append((register, pins["D"]))
+        stack = [pins["D"]]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net not in driver:
+                if port_name(net) in inputs:
+                    sources[net] = ("port", net.lstrip("\\"))
+                    continue
+                sys.exit("net %s in the cone of %s has no driver" % (net, register))
+            name, pin = driver[net]
+            master, cell_pins = instances[name]
+            if SEQUENTIAL.match(master) or master not in outputs or not re.search(r"_ASAP7_75t_", master):
+                sources[net] = ("pin", name, pin)
+                continue
+            if name in cells:
+                continue
+            cells[name] = (master, cell_pins)
+            for other_pin, other_net in cell_pins.items():
+                if other_pin not in outputs[master] and not TIE.match(master):
+                    stack.append(other_net)
+
+    with open(out, "w") as handle:
+        handle.write("# Generated by scripts/eco_cone.py from %s for %s\n" % (netlist, " ".join(registers)))
+        handle.write("set eco_cone_cells {\n")
+        for name in sorted(cells):
+            master, pins = cells[name]
+            pairs = " ".join("%s %s" % (pin, tcl_word(net)) for pin, net in sorted(pins.items()))
+            handle.write("  {%s %s {%s}}\n" % (tcl_word(name), master, pairs))
+        handle.write("}\nset eco_cone_sources {\n")
+        for net in sorted(sources):
+            handle.write("  {%s %s}\n" % (tcl_word(net), " ".join(tcl_word(word) for word in sources[net])))
+        handle.write("}\nset eco_cone_targets {\n")
+        for register, net in targets:
+            handle.write("  {%s %s}\n" % (tcl_word(register), tcl_word(net)))
+        handle.write("}\n")
+    print("eco_cone: %d cells, %d sources, %d registers" % (len(cells), len(sources), len(targets)))
+
+
+if __name__ == "__main__":
+    main()
