@@ -562,10 +562,12 @@ does not fix, and has not had a review of its own yet.
      - The stage reads its constraints again after the parasitics. Registers that still miss on a path
        take their SLVT twins, and where the path starts at an input port their leaf buffers take the
        RVT twins, which clock them about 8 ps later; the step is undone if it does not raise the worst
-       setup slack or if it takes hold below zero. The ECO stage reads its constraints in the same
-       order and is not changed (Open in the README).
+       setup slack or if it takes hold below zero. The ECO stage reads them again after its
+       parasitics too.
      - R10 (``runs/fifteenth_pass.rst``): -8.3 ps on the stage's extraction before the swap, +5.1 ps
-       after 52 cells; sign-off +3.6 ps at SS and hold +1.3 ps at FF, output setup passing
+       after 52 cells; sign-off +3.6 ps at SS and hold +1.3 ps at FF, output setup passing. R11
+       (``runs/sixteenth_pass.rst``): the ECO stage read R10's database at -75.7 ps before the change
+       and +5.1 ps after it
 
 Findings of the handshake sweeps
 --------------------------------

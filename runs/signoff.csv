@@ -20,25 +20,25 @@ pca_cluster,setup_slack_ns,0.001137
 pca_cluster,synth_cells,45592
 pca_cluster,timed_endpoints,26894
 pca_cluster,wire_length_um,297580
-pca_top,bench_encode_cycles,21365
-pca_top,bench_macs_per_cycle,90.777
-pca_top,bench_peak_end_ns,15811.3
+pca_top,bench_encode_cycles,21358
+pca_top,bench_macs_per_cycle,90.807
+pca_top,bench_peak_end_ns,15807.7
 pca_top,bench_peak_start_ns,693.972
-pca_top,bench_power_encode_cycles_after,7604
-pca_top,bench_power_encode_cycles_before,7606
+pca_top,bench_power_encode_cycles_after,7147
+pca_top,bench_power_encode_cycles_before,7167
 pca_top,bench_sample_overhead_cycles,7.2
 pca_top,bench_sparse_bound_macs_per_cycle,32
-pca_top,bench_sparse_macs_per_cycle,26.293
-pca_top,cell_area_um2,14558
+pca_top,bench_sparse_macs_per_cycle,26.309
+pca_top,cell_area_um2,14570.7
 pca_top,core_area_um2,151773
 pca_top,die_area_um2,155231
-pca_top,excepted_endpoints,642
+pca_top,excepted_endpoints,646
 pca_top,exceptions,14
-pca_top,hold_slack_ns,0.001318
+pca_top,hold_slack_ns,0.006466
 pca_top,max_delays_ns,0.888
 pca_top,period_ns,0.888
-pca_top,power_mw,322.684
-pca_top,setup_slack_ns,0.003601
-pca_top,synth_cells,77750
-pca_top,timed_endpoints,110199
-pca_top,wire_length_um,1.00704e+06
+pca_top,power_mw,322.704
+pca_top,setup_slack_ns,0.00598
+pca_top,synth_cells,77783
+pca_top,timed_endpoints,110201
+pca_top,wire_length_um,1.00793e+06
