@@ -1,13 +1,13 @@
 name,figure,value
-pca_cluster,bench_encode_cycles,21680
-pca_cluster,bench_macs_per_cycle,89.458
-pca_cluster,bench_peak_end_ns,15810.4
-pca_cluster,bench_peak_start_ns,688.644
-pca_cluster,bench_power_encode_cycles_after,7604
-pca_cluster,bench_power_encode_cycles_before,7606
+pca_cluster,bench_encode_cycles,21358
+pca_cluster,bench_macs_per_cycle,90.807
+pca_cluster,bench_peak_end_ns,15807.7
+pca_cluster,bench_peak_start_ns,693.972
+pca_cluster,bench_power_encode_cycles_after,7147
+pca_cluster,bench_power_encode_cycles_before,7167
 pca_cluster,bench_sample_overhead_cycles,7.2
 pca_cluster,bench_sparse_bound_macs_per_cycle,32
-pca_cluster,bench_sparse_macs_per_cycle,26.293
+pca_cluster,bench_sparse_macs_per_cycle,26.309
 pca_cluster,cell_area_um2,6732.05
 pca_cluster,core_area_um2,18062.9
 pca_cluster,die_area_um2,19317.9
