@@ -568,6 +568,16 @@ does not fix, and has not had a review of its own yet.
        after 52 cells; sign-off +3.6 ps at SS and hold +1.3 ps at FF, output setup passing. R11
        (``runs/sixteenth_pass.rst``): the ECO stage read R10's database at -75.7 ps before the change
        and +5.1 ps after it
+   * - X31
+     - No stage of the flow moves a port register that the tree clocks early. The tree stage and the
+       ECO stage hang only port registers later than their limits one node earlier. In a clean build
+       (R12) two port registers, ``u_axi.u_write.g_wb[0].u_wb_fifo.data_entries[519]_reg`` among them,
+       were clocked 45.8 ps before the mean at SS, against 44.4 ps, in ``func`` and ``clusters_off``.
+     - high
+     - none yet: the miss stands in ``signoff/pending``. The step that would mend it hangs an early
+       port register on a leaf of its own below its leaf, one buffer later, in the ECO stage on the
+       routed wires; it is not written, and no run has tried it.
+     - R12 (its failing items only)
 
 Findings of the handshake sweeps
 --------------------------------
