@@ -573,11 +573,14 @@ does not fix, and has not had a review of its own yet.
        ECO stage hang only port registers later than their limits one node earlier. In a clean build
        (R12) two port registers, ``u_axi.u_write.g_wb[0].u_wb_fifo.data_entries[519]_reg`` among them,
        were clocked 45.8 ps before the mean at SS, against 44.4 ps, in ``func`` and ``clusters_off``.
+       Both were early from the tree stage on (K15: ``data_entries[519]_reg`` -45.5 ps and
+       ``data_entries[263]_reg`` -45.1 ps on placement estimates), each on the tree below one of that
+       FIFO's entry clock gates, which the tree builder balances against the free branches coarsely.
      - high
      - none yet: the miss stands in ``signoff/pending``. The step that would mend it hangs an early
        port register on a leaf of its own below its leaf, one buffer later, in the ECO stage on the
        routed wires; it is not written, and no run has tried it.
-     - R12 (its failing items only)
+     - R12 (its failing items only), K15
 
 Findings of the handshake sweeps
 --------------------------------
