@@ -579,7 +579,9 @@ does not fix, and has not had a review of its own yet.
      - high
      - none yet: the miss stands in ``signoff/pending``. The step that would mend it hangs an early
        port register on a leaf of its own below its leaf, one buffer later, in the ECO stage on the
-       routed wires; it is not written, and no run has tried it.
+       routed wires; it is not written, and no stage has tried it. On the tree stage's placement
+       estimates, a ``BUFx8`` leaf of their own took the two from -45.5 and -45.1 ps to -18.4 and
+       -18.2 ps (K15, in the probe's memory alone).
      - R12 (its failing items only), K15
 
 Findings of the handshake sweeps
