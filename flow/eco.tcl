@@ -111,6 +111,13 @@ if {$::env(ECO_CONE) ne ""} {
 # register later than eco_port_skew_limit goes one buffer earlier, as in the
 # tree stage. The limit stays above the tree stage's target, since an earlier
 # clock takes the same time from the register's input budget.
+#
+# Sign-off holds port registers within the limit on both sides of the mean,
+# and the tree can clock one early, as below a clock gate that it balanced
+# coarsely against the free branches (two write-back FIFO entries at -45.5 ps
+# after the tree in K15). Every port register more than eco_port_skew_limit
+# before the mean is hung on a leaf buffer of its own, fed from its leaf net,
+# one buffer later.
 set eco_port_skew_limit 38.0
 
 proc driver_of {net} {
@@ -183,7 +190,10 @@ dict for {clock target} $port_skew_targets {
   set cells [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] \
     [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat]]
   set late {}
+  set early {}
+  set early_pins {}
   set worst 0.0
+  set earliest 0.0
   foreach cell $cells {
     set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
     if {[llength $pin] != 1 || [get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
@@ -191,6 +201,16 @@ dict for {clock target} $port_skew_targets {
     }
     set delay [expr {[get_property $pin arrival_max_rise] - $mean}]
     set worst [expr {max($worst, $delay)}]
+    set earliest [expr {min($earliest, $delay)}]
+    if {$delay < -$eco_port_skew_limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[get_full_name $pin] ni $early_pins} {
+        lappend early_pins [get_full_name $pin]
+        puts [format "eco: %s %.1f ps before the mean" [get_full_name $pin] [expr {-$delay}]]
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+      continue
+    }
     if {$delay <= $eco_port_skew_limit} {
       continue
     }
@@ -201,7 +221,8 @@ dict for {clock target} $port_skew_targets {
     puts [format "eco: %s %.1f ps after the mean" [get_full_name $pin] $delay]
     dict lappend late $leaf_driver [sta::sta_to_db_pin $pin]
   }
-  puts [format "eco: %s port registers at most %.1f ps after the mean of %.1f ps" $clock $worst $mean]
+  puts [format "eco: %s port registers from %.1f ps before to %.1f ps after the mean of %.1f ps" \
+    $clock [expr {-$earliest}] $worst $mean]
   # A database that an earlier ECO stage wrote holds leaves of these names already.
   set count 0
   dict for {leaf_driver iterms} $late {
@@ -209,6 +230,14 @@ dict for {clock target} $port_skew_targets {
       incr count
     }
     puts "eco: [llength $iterms] port registers of [$leaf_driver getName] moved to [earlier_leaf $leaf_driver $iterms eco_${clock}_port_leaf_$count]"
+    incr count
+  }
+  set count 0
+  dict for {leaf iterms} $early {
+    while {[$block findInst eco_${clock}_later_leaf_$count] ne "NULL"} {
+      incr count
+    }
+    puts "eco: [llength $iterms] port registers of $leaf moved to [clock_leaf [$block findNet $leaf] $iterms $::leaf_buffer eco_${clock}_later_leaf_$count]"
     incr count
   }
 }

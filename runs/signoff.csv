@@ -29,16 +29,16 @@ pca_top,bench_power_encode_cycles_before,7167
 pca_top,bench_sample_overhead_cycles,7.2
 pca_top,bench_sparse_bound_macs_per_cycle,32
 pca_top,bench_sparse_macs_per_cycle,26.309
-pca_top,cell_area_um2,14570.7
+pca_top,cell_area_um2,14588.6
 pca_top,core_area_um2,151773
 pca_top,die_area_um2,155231
-pca_top,excepted_endpoints,646
+pca_top,excepted_endpoints,642
 pca_top,exceptions,14
-pca_top,hold_slack_ns,0.006466
+pca_top,hold_slack_ns,0.008719
 pca_top,max_delays_ns,0.888
 pca_top,period_ns,0.888
-pca_top,power_mw,322.704
-pca_top,setup_slack_ns,0.00598
+pca_top,power_mw,322.34
+pca_top,setup_slack_ns,0.011424
 pca_top,synth_cells,77783
-pca_top,timed_endpoints,110201
-pca_top,wire_length_um,1.00793e+06
+pca_top,timed_endpoints,110199
+pca_top,wire_length_um,1.0035e+06
