@@ -569,20 +569,18 @@ does not fix, and has not had a review of its own yet.
        (``runs/sixteenth_pass.rst``): the ECO stage read R10's database at -75.7 ps before the change
        and +5.1 ps after it
    * - X31
-     - No stage of the flow moves a port register that the tree clocks early. The tree stage and the
-       ECO stage hang only port registers later than their limits one node earlier. In a clean build
+     - No stage of the flow moved a port register that the tree clocked early. The tree stage and the
+       ECO stage hung only port registers later than their limits one node earlier. In a clean build
        (R12) two port registers, ``u_axi.u_write.g_wb[0].u_wb_fifo.data_entries[519]_reg`` among them,
        were clocked 45.8 ps before the mean at SS, against 44.4 ps, in ``func`` and ``clusters_off``.
        Both were early from the tree stage on (K15: ``data_entries[519]_reg`` -45.5 ps and
        ``data_entries[263]_reg`` -45.1 ps on placement estimates), each on the tree below one of that
        FIFO's entry clock gates, which the tree builder balances against the free branches coarsely.
      - high
-     - none yet: the miss stands in ``signoff/pending``. The step that would mend it hangs an early
-       port register on a leaf of its own below its leaf, one buffer later, in the ECO stage on the
-       routed wires; it is not written, and no stage has tried it. On the tree stage's placement
-       estimates, a ``BUFx8`` leaf of their own took the two from -45.5 and -45.1 ps to -18.4 and
-       -18.2 ps (K15, in the probe's memory alone).
-     - R12 (its failing items only), K15
+     - The ECO stage hangs every port register more than 38 ps before the mean on the routed wires on a
+       leaf buffer of its own fed from its leaf net, one buffer later, beside its step for late ones.
+     - R12 (its failing items only), K15; R13 (``runs/runs.rst``): the two at 47.2 and 47.1 ps before
+       the mean before the step, clocks 24 of 24 at sign-off, no port register over 39.1 ps from the mean
 
 Findings of the handshake sweeps
 --------------------------------
