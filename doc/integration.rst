@@ -6,18 +6,18 @@ on the always-on rail ``VDD``. Four copies of the hardened ``pca_cluster`` (196.
 on the switched rail ``VDDS``, which the SoC regulator switches at the accelerator's request. Both
 rails are 0.7 V and share ``VSS``.
 
-The views described here come from two layouts, both built by ``make`` at the committed scripts. The
-cluster's are run C13's (H6: ``make handoff-pca_cluster HANDOFF_RUN_pca_cluster=C13 THREADS=2``), whose
-sign-off run C13S ends ``SIGNOFF PASS``; C13's netlist and slow timing model equal C10's and C12's, and
-release 1.0 of the cluster (R2, commit 16d3714) wrote and checked the same netlist's views from a clean
-checkout. The top's are run T29's (H8: ``make handoff-pca_top HANDOFF_RUN_pca_top=T29 THREADS=2``, 21
-min 23 s, every view check passing): T26's routed top through the ECO stage (T28), the Vt swap stage
-(V2, no cell swapped) and the final stage. Its sign-off run T29S passes every check that it ran but
-``size`` (``runs/ninth_pass.rst``; see Open misses). Both sets of views were built in the working
-checkout, not in a clean one. The views carry the redrawn grid and 78 scan port pairs, numbered as the
-tables below give them. The clock arrivals, view sizes and view checks below are H8's and H6's, with
-T29S's clock reports; the SDC comparison further down was measured on the earlier top layout T15 (the
-RTL before the last batch, 77 scan port pairs) and on C6, and has not been measured again.
+The views described here are those of the release run R13, of the current RTL. R13 built both levels
+from an empty build folder in a clean checkout: ``make -j2 route-pca_top`` at commit 2a5b9c1, then, in
+the same checkout with ``flow/eco.tcl`` of commit 44b5517 (the ECO stage's step for early port
+registers, the one flow input that differs), ``make signoff SIGNOFF_FLAGS_pca_top=--record
+HANDOFF_RUN_pca_cluster=R13 HANDOFF_RUN_pca_top=R13``; each ``MANIFEST.txt`` therefore names commit
+2a5b9c1 "with local changes". ``make signoff`` writes and checks each level's views from the layout
+that it has just made, then runs sign-off on them. The cluster's sign-off ends ``SIGNOFF PASS``, the top's
+``SIGNOFF OPEN`` with its size alone open (see Open misses). The views carry the bump grid below and 78
+scan port pairs, numbered as the tables below give them. The clock arrivals are from R13's sign-off
+(its ``clocks`` check) and clock report, the view sizes from its build folder and the view checks from
+its hand-off check logs. The SDC comparison further down was measured on the earlier layouts T15 and C6
+alone and has not been made on R13's views.
 
 Clocks
 ------
@@ -168,10 +168,10 @@ Bumps and power grid
 --------------------
 
 Bumps stand on a 50 um grid with 16 um pads, and the grid's origin is set so that every cluster holds as
-many whole pads as its size allows. Over a cluster, every third site in row order is ``VSS`` and the
-others ``VDDS``. Elsewhere ``VDD`` and ``VSS`` alternate like a chessboard. On T15's database
-``scripts/power_sources.tcl`` places the grid's origin at (17.00, 35.38) um and gives 60 bumps, with
-source points equal to those committed for the sign-off's IR analysis:
+many whole pads as its size allows. Over each cluster the bumps form a chessboard of four ``VDDS`` and
+four ``VSS`` bumps. Elsewhere ``VDD`` and ``VSS`` alternate in the same chessboard. On R13's database
+``scripts/power_sources.tcl`` (``make bumps-pca_top``) places the grid's origin at (17.00, 35.38) um and
+gives 60 bumps, with source points equal to those committed for the sign-off's IR analysis:
 
 .. list-table::
    :header-rows: 1
@@ -179,28 +179,30 @@ source points equal to those committed for the sign-off's IR analysis:
    * - Net
      - Over the clusters
      - Over the spine and flanks
+     - Source points
    * - ``VDD``
      - 0
      - 14
+     - 112
    * - ``VDDS``
-     - 24
+     - 16
      - 0
+     - 176
    * - ``VSS``
-     - 8
+     - 16
      - 14
+     - 280
 
-The pads land on M9. M8 and M9 carry ``VDD``, ``VSS`` and ``VDDS`` over the whole die in 2.0 um straps
-at 12.5 um, a quarter of the bump pitch, so every pad covers a strap of its net. These M9 straps are
-the macro's supply pins. Below them the top's grid has M7 straps at 10.8 um, M6 and M5 straps at
-5.4 um and M1 and M2 rails for ``VDD`` and ``VSS``. Over each cluster, M7 straps at 5.4 um join the
-block's own supply pins, which are its M6 straps (``VDDS`` and ``VSS``), to M8. The top's abstract
-blocks M1 to M9 over the whole die, so nothing can be routed across it.
-
-The grid and bumps above are T15's. They dropped too far (``VSS`` 5.29% in
-T15S), and the flow now draws them anew (``doc/power.rst``, Power grid): over each cluster a
-chessboard of four ``VDDS`` and four ``VSS`` bumps and M7 to M9 for those two nets alone, and over the
-spine and flanks M8 and M9 for ``VDD`` and ``VSS`` alone, which gives 14 ``VDD``, 16 ``VDDS`` and 30
-``VSS`` bumps. Every top layout since T22, and T29's views, carry that grid.
+The pads land on M9. Over the spine and flanks, M8 and M9 carry ``VDD`` and ``VSS`` alone in 2.0 um
+straps at 8.0 um for each net; below them the top's grid has M7 straps at 10.8 um, M6 and M5 straps at
+5.4 um and M1 and M2 rails. Over each cluster, M7 (0.544 um straps at 1.28 um), M8 and M9 (2.0 um straps
+at 6.0 um for each net) carry ``VDDS`` and ``VSS`` alone, and M7 joins the block's own supply pins,
+which are its M6 straps (``VDDS`` and ``VSS``). Every pad covers at least one M9 strap of its net,
+since the script stops on a bump that finds none. The M9 straps are the macro's supply pins (60
+``VDD``, 134 ``VDDS`` and 60 ``VSS`` shapes in ``pca_top_pins.tsv``). A 0.5 um M9 strap across the spine for each column of clusters and a 0.5 um M8 strap across the channel
+for each row join the clusters' ``VDDS`` grids. The top's abstract blocks M1 to M9 over the whole die,
+so nothing can be routed across it. The grid's design and its drop are in the power note (Power intent
+and the power-off simulation, Power grid).
 
 Pins
 ----
@@ -304,9 +306,10 @@ mean, and the standalone SDC names it as the ``-reference_pin`` of every input a
      - held inactive by case analysis, as the tester holds them during shift
 
 A 400 ps input budget thus leaves 888 - 400 - 27 = 461 ps inside the top, counted from the mean
-arrival and before derates. Sign-off picks the reference register in each corner's session. On T29's
-layout, with its parasitics, the port registers' clock arrivals in T29S were (from its ``clocks``
-check, the same in ``func`` and ``clusters_off``):
+arrival and before derates. Sign-off picks the reference register in each corner's session. On
+R13's layout, with its parasitics, the port registers' clock arrivals were (from its ``clocks`` check,
+the same in ``func`` and ``clusters_off``; ``scan_shift`` counts one ``clk`` port register fewer and
+gives the same figures against a bound of 500 ps):
 
 .. list-table::
    :header-rows: 1
@@ -316,18 +319,29 @@ check, the same in ``func`` and ``clusters_off``):
      - Mean arrival at SS, TT, FF (ps)
      - Spread from the mean, worst register (ps)
    * - ``clk``
-     - 1,317
-     - 437.4, 329.6, 268.3
-     - 40.4 at SS (``u_point_engine.u_distance_array.coordinate_read_data[504]_reg``), 31.7 at FF
-       (``u_axi.u_read.u_r_slice.entries[141]_reg``), against 44.4
+     - 1,313
+     - 447.5, 335.7, 272.7
+     - 39.1 at SS and 29.4 at TT after the mean
+       (``u_point_engine.u_distance_array.coordinate_address[0][4]_reg``), 26.5 at FF after it
+       (``u_axi.u_read.u_r_slice.entries[213]_reg``), against 44.4
    * - ``pclk``
-     - 86
-     - 285.6, 214.0, 173.8
-     - 11.2 at SS (``apb_prdata[24]_reg``)
+     - 90
+     - 244.2, 183.3, 148.7
+     - 7.1 at SS before the mean (``link_wdata[28]_reg``), against 200
 
-The cluster's pins are budgeted against the same kind of reference (``fetch_rsp_data_q[62]_reg/CLK``
-on C6, mean arrival 263.7 ps slow and 152.9 ps fast): 450 ps for inputs and 588 ps for outputs in
-``func``, 2000 ps in ``scan_shift``.
+In the views' standalone SDCs the reference registers are
+``u_point_engine.u_point_write.slot[3][25]_reg`` for ``clk`` in ``func`` and ``clusters_off``,
+``u_point_engine.u_distance_array.point_history[0][18]_reg`` for ``clk`` in ``scan_shift``, and
+``link_wdata[13]_reg`` for ``pclk``.
+
+R13's clock report (``make clock-report-pca_top``) gives each cluster's clock pin against its target,
+the mean arrival at the top's registers less the cluster's own insertion delay: 8.7 to 23.1 ps after
+it at SS (``u_cluster3`` latest), 4.8 to 15.9 ps at FF.
+
+The cluster's pins are budgeted against the same kind of reference: in R13's views
+``fetch_rsp_data_q[124]_reg/CLK``, with the cluster's port registers at a mean arrival of 263.7 ps at
+SS and 152.9 ps at FF (the cluster's ``clocks`` check, at most 15.8 ps from the mean). Its budgets are
+450 ps for inputs and 588 ps for outputs in ``func``, 2000 ps in ``scan_shift``.
 
 Hand-off views
 --------------
@@ -338,17 +352,11 @@ the views follow the stage files, and make first brings the flow up to date. Wit
 run's folder, for example): each gets a rule that only checks that it exists, so make never starts the
 flow or writes through a link, while the views still follow the files' dates. Note that the default
 mode must not be used on linked files, because the flow would then rewrite them through the links.
-``HANDOFF_RUN_LEVEL`` names the run in the manifest. The views in the tables below were built with
-
-.. code-block:: sh
-
-   make handoff-pca_cluster HANDOFF_RUN_pca_cluster=C13 THREADS=2
-   make handoff-pca_top HANDOFF_RUN_pca_top=T29 THREADS=2
-
-on the databases that ``make`` had built in the working checkout (H6, 223 s, and H8, 21 min 23 s),
-with the top's abstract and timing models written by the usual abstract rule and the GDS streamed
-with the wire-end squares of ``scripts/stream_gds.py``. Release 1.0 of the cluster (R2) built and
-checked its views the same way from a clean checkout.
+``HANDOFF_RUN_LEVEL`` names the run in the manifest. ``make signoff`` runs ``make handoff-LEVEL`` before
+each level's sign-off. The views in the tables below are R13's, written by its ``make signoff`` (see the
+opening of this note) in 134 s for the cluster and 549 s for the top, with the top's abstract and
+timing models written by the usual abstract rule and the GDS streamed with the wire-end squares of
+``scripts/stream_gds.py``.
 
 .. list-table::
    :header-rows: 1
@@ -356,13 +364,13 @@ checked its views the same way from a clean checkout.
    * - File (``LEVEL`` is the level)
      - Content
      - Written from
-     - ``pca_cluster`` (C13, H6)
-     - ``pca_top`` (T29, H8)
+     - ``pca_cluster`` (R13)
+     - ``pca_top`` (R13)
    * - ``LEVEL.gds``
      - layout with the cells and blocks merged in
      - ``final.gds``
      - 68.6 MB
-     - 222.1 MB
+     - 223.8 MB
    * - ``LEVEL.lef``
      - abstract
      - ``abstract.lef``
@@ -371,28 +379,28 @@ checked its views the same way from a clean checkout.
    * - ``LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - timing models at SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.70 V 25 C
      - ``abstract_CORNER.lib``
-     - 308 to 309 kB each
-     - 898 to 900 kB each
+     - 319 to 320 kB each
+     - 932 to 934 kB each
    * - ``LEVEL.v``
      - netlist without supply pins, without fill, decaps and taps
      - ``final.v``
      - 5.4 MB
-     - 12.2 MB
+     - 12.4 MB
    * - ``LEVEL_pg.v``
      - the same netlist with supply pins
      - ``final.odb``
      - 6.9 MB
-     - 15.1 MB
+     - 15.3 MB
    * - ``LEVEL.spef``
      - parasitics, one set for every corner
      - ``final.spef``
      - 80.2 MB
-     - 161.4 MB
+     - 164.5 MB
    * - ``LEVEL_MODE.sdc``
      - standalone constraints of each mode
      - ``final.odb``, ``final.spef``, ``constraints/``
      - 157 kB each (``func``, ``scan_shift``)
-     - 504 kB each (``func``, ``clusters_off``), 544 kB (``scan_shift``)
+     - 523 kB (``func``), 524 kB (``clusters_off``), 551 kB (``scan_shift``)
    * - ``LEVEL.upf``
      - power intent (``VDDS`` and ``VSS`` at the cluster, all three rails at the top)
      - ``upf/``
@@ -422,13 +430,13 @@ level above repairs and signs off the slew at each of the block's pins as at a c
 signed off with a ``BUFx2`` driving each input (``constraints/pca_cluster_boundary.sdc``); its setup
 and hold constraints in the views are single numbers that take no account of the input slew. Without
 the limit, R3's top drove 351 of the clusters' input pins over 320 ps at SS, up to 1,068 ps (probe
-S14); the views of R3 and earlier runs carry no limit.
+S14).
 
 Parasitics. The kit has one set of extraction rules (``rcx_patterns.rules``, one density model and no
 process corners), so one SPEF is handed off for every corner. The sign-off command also extracts once
-with those rules and writes the same file as ``SS.spef``, ``FF.spef`` and ``TT.spef``, which compare
-equal in C7 and T13S. The cluster's SPEF equals C7's ``SS.spef`` but for its date line. The top's SPEF
-is the final stage's extraction of T29.
+with those rules and writes the same file as ``SS.spef``, ``FF.spef`` and ``TT.spef``. In R13 those
+compare equal at each level, and each level's handed-off SPEF, its final stage's extraction, equals
+its sign-off's ``SS.spef`` but for the date line.
 
 Constraints. Each mode's SDC is written by OpenSTA's ``write_sdc`` after the mode's committed
 constraints (which source ``constraints/derates.sdc`` and the sign-off's clock arrival procedures) are
@@ -438,8 +446,9 @@ reset bounds, case analysis (in ``clusters_off`` on the four cluster clock gates
 drivers, loads and derates (5% on cells and nets, 10% on the SRAMs). Sign-off picks the reference
 register again in each corner's session, so it may choose a different one.
 
-The ``func`` SDC was compared with the committed constraints once, in two OpenROAD sessions on
-each final database with its SPEF at SS alone. Register-to-register paths read the same. Port paths
+The ``func`` SDC was compared with the committed constraints once, on the earlier layouts T15 and C6,
+in two OpenROAD sessions on each final database with its SPEF at SS alone; R13's SDCs have not been
+compared in this way. Register-to-register paths read the same. Port paths
 differ by the arrival at the two reference registers, because at SS alone the committed constraints
 pick another one on T15 (``u_dispatch.g_lane[1].u_lane.record[60]_reg/CLK``):
 
@@ -474,19 +483,20 @@ Checks on the built views (``make handoff-check-LEVEL``, logs in ``build/handoff
 
    * - Check
      - Rule
-     - ``pca_cluster`` (C13, H6)
-     - ``pca_top`` (T29, H8)
+     - ``pca_cluster`` (R13)
+     - ``pca_top`` (R13)
    * - Liberty
      - each corner's view reads in sta with the level as its only cell, its pins are the netlist's
        ports plus the UPF's supply ports, the mean of its delay tables orders the corners fast,
-       typical, slow, and every pin and bus group states a ``max_transition`` (added to the check
-       after the runs in this table; see below)
-     - pass, 382 pins (380 ports, ``VDDS``, ``VSS``), means 229.4, 291.4, 397.3 ps
-     - pass, 1,181 pins (1,178 ports, ``VDD``, ``VDDS``, ``VSS``), means 418.5, 519.9, 695.9 ps
+       typical, slow, and every pin and bus group states a ``max_transition``
+     - pass, 382 pins (380 ports, ``VDDS``, ``VSS``), means 229.4, 291.4, 397.3 ps, 398 groups with a
+       ``max_transition`` in each corner
+     - pass, 1,181 pins (1,178 ports, ``VDD``, ``VDDS``, ``VSS``), means 416.4, 518.3, 695.3 ps,
+       1,211 groups with a ``max_transition`` in each corner
    * - Netlist
      - links in sta with the kit's slow views, the SRAMs' views and the cluster's handed-off view
      - pass, 49,620 instances
-     - pass, 94,831 instances
+     - pass, 97,045 instances
    * - SDC
      - holds no sourced file, variable, expression or absolute path, reads back in a fresh sta session
        with the netlist with no warning or error, and ``check_setup`` finds no port without a delay, no
@@ -509,11 +519,11 @@ that does not exist and on a sourced file, each for its own reason. The layout c
 copy of the cluster's GDS with one shape removed. The Liberty check fails on the top's slow view given
 as the cluster's, and on the cluster's slow view given as its fast one. Its ``max_transition`` rule
 fails on R3's cluster views (398 of 398 groups in each corner state none) and passes on the same views
-with the abstract stage's limit written in (probe S14). The cluster's abstract and slow
-timing model, written again from C6's database by ``flow/abstract.tcl``, equal the handed-off files
-byte for byte.
+with the abstract stage's limit written in (probe S14). On C6, the cluster's abstract and slow timing
+model, written again from its database by ``flow/abstract.tcl``, equalled the handed-off files byte for
+byte; that has not been repeated on R13.
 
-In the top's ``scan_shift`` session (T29, H8), ``check_setup`` counts 4,752 endpoints without a check
+In the top's ``scan_shift`` session (R13), ``check_setup`` counts 4,752 endpoints without a check
 (4,701 ``SI`` pins and 51 ports). OpenSTA passes no clock edge through an ICG whose SE is held high, so
 the registers behind the clock gates are untimed there. Sign-off times them.
 
@@ -533,14 +543,14 @@ Limits of the views:
 Open misses
 -----------
 
-The cluster passes sign-off (C13S, and release 1.0 as R2). On T29, whose views are handed off (H8),
-the top's full sign-off run T29S (every check, ``runs/ninth_pass.rst``) passes setup (+5.3 ps at SS)
-and hold (+7.2 ps at FF) in every mode, slew and capacitance in every mode with every output port
-buffered, DRC, LVS, routing, clocks, IR, ``gatesim`` (24 of 24), bench, coverage, mutants and goals.
-The power-off simulation (P14), the scan shift (S13) and flat timing (F8) pass on T29's and C13's
-final netlists. The current RTL's ports keep T15's names, but ``scan_in`` and ``scan_out`` have 78
-bits: chains 0 to 28 on ``clk``, chain 29 on ``pclk`` and chains 30 + 12k to 41 + 12k through cluster
-k. What stays open:
+The cluster passes sign-off in R13 (``SIGNOFF PASS``, 29 checks). On R13's top, whose views are
+handed off, sign-off ends ``SIGNOFF OPEN`` with 28 checks passing: setup (+11.4 ps at SS) and hold
+(+8.7 ps at FF) in every mode, output setup (+22.2 ps at SS), slew and capacitance in every mode with
+every output port buffered, clocks, crossings, DRC, LVS, routing, IR, ``gatesim`` (24 of 24), bench,
+coverage, mutants, equivalence and goals. The power-off simulation, the scan shift (at each level, 78
+chains at the top) and flat timing pass on R13's final netlists. ``scan_in`` and ``scan_out`` have 78 bits:
+chains 0 to 28 on ``clk``, chain 29 on ``pclk`` and chains 30 + 12k to 41 + 12k through cluster k.
+What stays open:
 
 .. list-table::
    :header-rows: 1
@@ -548,25 +558,22 @@ k. What stays open:
    * - Item
      - State
    * - size
-     - 72,757 cells (sign-off's count, buffers and ties aside) against 54,000; the top is therefore not
+     - 72,567 cells (sign-off's count, buffers and ties aside) against 54,000; the top is therefore not
        signed off. Every buffer stands at its derived depth (specification, Logic size); only a smaller
        architecture meets the limit.
    * - release
-     - release 1.0 covers the cluster alone (R2); no ``make signoff`` of both levels from a clean
-       checkout has been run, and both levels' views here were built in the working checkout
-   * - clock pins
-     - ``u_cluster2``'s clock pin arrives 58.1 ps after its target at SS (K11); the sign-off clock and
-       timing checks pass with it
+     - R13 ran as two make calls in one checkout: the stages up to the top's route at 2a5b9c1, then
+       ``make signoff`` with the ECO stage of 44b5517. One ``make signoff`` from a clean checkout of
+       44b5517 has not been run. Release 1.0 covers the cluster alone (R2, a clean checkout of commit
+       16d3714, whose synthesized netlist of the cluster equals the current one)
+   * - margins
+     - setup +11.4 ps at SS (``u_dispatch.list_taken[1]_reg`` to a dispatch lane's record), hold
+       +8.7 ps at FF, port registers at most 39.1 ps from the mean against 44.4 ps, worst slew
+       308.9 ps against 320 ps at SS (``_104071_/A1``), the closest electrical margin
    * - flat timing
-     - passes (F8, under the standalone SDCs of the views): setup +1.1 ps at SS inside the clusters,
-       hold +5.0 ps at FF. The budgets of the table above count from the top's own registers (mean
-       437.4 ps at SS); a flat analysis whose reference is the mean over the clusters' registers as
-       well puts the reference 56.9 ps later, takes that much from every ``clk`` input, and fails by
-       0.05 ps on ``m_axi_rdata[109]`` (F7). Use the standalone SDCs' ``-reference_pin`` registers
-   * - worst slew
-     - 306.7 ps against the 320 ps limit at SS (``wire3585/A``), the closest electrical margin
-
-Misses that T29 has closed, from the earlier layouts of the current RTL: T22S setup -63.7 ps at SS and
-hold -13.4 ps at FF, 270 slew pins (the global-route margins, review X18); T26S setup -5.6 ps (the Vt
-swap, X19); T27S two ``scan_out`` gates over their capacitance limit and 38 unbuffered ``scan_out``
-ports in ``scan_shift`` (the ECO stage, X20); T22S ``gatesim`` 2 of 24 (X17).
+     - passes on R13 under the standalone SDCs of the views: setup +1.1 ps at SS inside the clusters,
+       hold +5.0 ps at FF. The budgets count from the top's own registers (mean 447.5 ps at SS on
+       R13). On the earlier layout T29, a flat analysis whose reference was the mean over the
+       clusters' registers as well put the reference 56.9 ps later, took that much from every ``clk``
+       input and failed by 0.05 ps on ``m_axi_rdata[109]`` (F7); that has not been measured on R13.
+       Use the standalone SDCs' ``-reference_pin`` registers
